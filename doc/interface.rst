@@ -55,7 +55,8 @@ Port budgets count from the mean clock arrival at the registers, with
      - clk
      - input 3.8 ns
      - lane m (bits 32m+31:32m) is mode m, I in 13:0 and Q in 29:16, signed,
-       and bits 15:14 and 31:30 of each lane are ignored
+       and bits 15:14 and 31:30 of each lane are ignored. Only I 7:0 and
+       Q 23:16 are registered, since the normalising wrap discards the rest
    * - ``s_axis_tuser``
      - in
      - 16
@@ -603,9 +604,9 @@ Their budgets are set from the top's floorplan.
      - a tone for this partition, on its entry phase
    * - ``tone_data``
      - in
-     - 84
+     - 48
      - west
-     - mode k at bits 28k+27:28k, I in 13:0 and Q in 27:14
+     - mode k at bits 16k+15:16k, the low 8 bits of I in 7:0 and of Q in 15:8
    * - ``tone_index``
      - in
      - 9

@@ -710,9 +710,11 @@ channels of 30.24 um (2 x 15.12 um, limit 60 um). The partition pitch is
 The west column holds the distributor at mid-height of the stack
 (y = 2,010.96 um, in the channel between ``u_partition1`` and
 ``u_partition2``), the clock trunk, and the two broadcast buses to the
-partitions' west edges: the tone bus (84 data, 9 index and 4 valid wires, 97 in
+partitions' west edges: the tone bus (48 data, 9 index and 4 valid wires, 61 in
 all) and the coefficient beat bus (64 data, 9 index, 3 word and 4 strobe wires,
-80 in all). Only Metal2 and Metal4 run north to south there. The 177 bus wires
+80 in all). The tone bus carries only the low 8 bits of each axis, because the
+normalising shift of at least 8 bits wraps the rest away. Only Metal2 and
+Metal4 run north to south there. The 141 bus wires
 use under half of the about 377 usable tracks of 151.2 um (324 usable in 130 um
 after the routing adjustments the kit needs). Each bus runs up to 2.0 mm from
 the distributor to the far end of an outer partition. At about 0.175 pF/mm

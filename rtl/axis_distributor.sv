@@ -15,14 +15,14 @@ module axis_distributor (
   output logic [31:0] sequence_count,
 
   output logic [3:0]  tone_valid,     // one per partition
-  output logic [83:0] tone_data,
+  output logic [47:0] tone_data,      // low 8 bits of each axis, mode k at 16k+15:16k
   output logic [15:0] tone_user,
   output logic [1:0]  tone_wait       // cycles the tone waited for its partition phase
 );
 
   // INPUT REGISTER
   logic        input_valid;
-  logic [83:0] input_data;
+  logic [47:0] input_data;
   logic [15:0] input_user;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -34,9 +34,9 @@ module axis_distributor (
   end
 
   always_ff @(posedge clk) begin
-    input_data <= {s_axis_tdata[93:80], s_axis_tdata[77:64],
-                   s_axis_tdata[61:48], s_axis_tdata[45:32],
-                   s_axis_tdata[29:16], s_axis_tdata[13:0]};
+    input_data <= {s_axis_tdata[87:80], s_axis_tdata[71:64],
+                   s_axis_tdata[55:48], s_axis_tdata[39:32],
+                   s_axis_tdata[23:16], s_axis_tdata[7:0]};
     input_user <= s_axis_tuser;
   end
 
@@ -141,7 +141,7 @@ module axis_distributor (
   logic [1:0]       arrival_wait;
   logic             direct;
   logic [3:0]       hold_valid;
-  logic [3:0][83:0] hold_data;
+  logic [3:0][47:0] hold_data;
   logic [3:0][15:0] hold_user;
   logic [3:0][1:0]  hold_wait;
 

@@ -8,7 +8,7 @@ module thp_partition #(
   // tone port
   input  logic        tone_valid,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [83:0] tone_data,
+  input  logic [47:0] tone_data,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [8:0]  tone_index,
 
@@ -62,8 +62,8 @@ module thp_partition #(
 
   for (genvar k = 0; k < 3; k++) begin : g_sample
     always_ff @(posedge port_clk) begin
-      sample_i[k] <= tone_data[28*k+7:28*k];
-      sample_q[k] <= tone_data[28*k+21:28*k+14];
+      sample_i[k] <= tone_data[16*k+7:16*k];
+      sample_q[k] <= tone_data[16*k+15:16*k+8];
     end
   end
 

@@ -85,7 +85,7 @@ module thp_top (
 
   // DISTRIBUTOR
   logic [3:0]  tone_valid;
-  logic [83:0] tone_data;
+  logic [47:0] tone_data;
   logic [15:0] tone_user;
   logic [1:0]  tone_wait;
   logic [31:0] drop_count;

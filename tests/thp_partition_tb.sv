@@ -29,7 +29,7 @@ module thp_partition_tb;
   // DUT PORTS
   logic rst_n = 1'b0;
   logic tone_valid = 1'b0;
-  logic [83:0] tone_data = '0;
+  logic [47:0] tone_data = '0;
   logic [8:0] tone_index = '0;
   logic coef_write = 1'b0;
   logic [2:0] coef_word = '0;
@@ -134,21 +134,23 @@ module thp_partition_tb;
   // TONE POINTS
   // Points go to the port only for tones whose set the bench knows. Zero points give zero lines
   // with any set, so an SRAM word never written cannot change a result.
-  function automatic logic [83:0] tone_points(bit known);
-    logic [83:0] points;
-    points = {20'(random32()), random64()};
+  function automatic logic [47:0] tone_points(bit known);
+    logic [47:0] points;
+    points = {16'(random32()), random32()};
     if (random_below(16) == 0)
       for (int field = 0; field < 6; field++)
-        points[14 * field +: 14] = chance(50) ? 14'h1FFF : 14'h2000;
+        points[8 * field +: 8] = chance(50) ? 8'h7F : 8'h80;
     return known ? points : '0;
   endfunction
 
-  function automatic lanes_t as_lanes(logic [83:0] points);
+  // The port carries the low 8 bits of each axis. The model gets random upper bits, which the
+  // normalising wrap must discard.
+  function automatic lanes_t as_lanes(logic [47:0] points);
     lanes_t lanes;
     lanes = '0;
     for (int mode = 0; mode < 3; mode++) begin
-      lanes[32 * mode +: 14] = points[28 * mode +: 14];
-      lanes[32 * mode + 16 +: 14] = points[28 * mode + 14 +: 14];
+      lanes[32 * mode +: 14] = {6'(random32()), points[16 * mode +: 8]};
+      lanes[32 * mode + 16 +: 14] = {6'(random32()), points[16 * mode + 8 +: 8]};
     end
     return lanes;
   endfunction
@@ -460,7 +462,7 @@ module thp_partition_tb;
     end else begin
       tone_valid = 1'b0;
       tone_index = 9'(random32());
-      tone_data = {20'(random32()), random64()};
+      tone_data = {16'(random32()), random32()};
     end
     if (next_edge == meet_edge)
       meet_edge = -1;
