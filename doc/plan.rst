@@ -592,6 +592,12 @@ partitions against the outer ones. Main-clock trunks, from the root to the last
 buffer before the flops, use Metal4 and Metal5 only. ``hclk`` serves the north
 strip alone.
 
+The tree builder would give the SRAMs a tree of their own, clocked well ahead
+of the flops, which costs the SRAM read path its margin. The SRAM clock pins
+are therefore taken off the clock net while the tree is built. Each then gets
+a buffer of its own beside its pin, driven from the net that feeds the nearest
+leaf buffer of the ungated tree, so the SRAM is clocked at the flops' depth.
+
 The crossings are the commit handshake (data held, request synchronized), the
 snapshot handshake from ``clk`` to ``hclk`` (power result, counters and the
 new-result flag), the clear handshake from ``hclk`` to ``clk``, static control
@@ -647,7 +653,17 @@ logic. The SRAMs sit as follows:
 * the gain SRAM at the west end of the central band, centred in height, pins
   facing south;
 * the datapath in the east half of the band, between the SRAM pin rows and the
-  output pins on the east edge.
+  output pins on the east edge, and in the strip south of the gain SRAM.
+
+The gain SRAM splits the west half of the band into a north and a south strip,
+and a net between them must go round the SRAM's east end. In the first routed
+trials the placer spread one multiplier over both strips, with a net of
+0.46 pF between its gates and its registers. The north strip is therefore a
+placement keep-out except for 31.5 um of rows under SRAM0's pin edge (its
+capture registers, two rows, and its ties) and the west 50 um (the coefficient
+port). The keep-out takes 84,000 um2 of rows, so the placer's target density
+is 0.68 rather than 0.60, and the datapath fills the east half and the south
+strip, which meet without a wall.
 
 .. list-table:: Partition area
    :header-rows: 1

@@ -8,8 +8,12 @@ RUN_STAGE    := $(FLOW_DIR)/run_stage.sh
 COMMON_TCL   := $(FLOW_DIR)/common/setup.tcl $(FLOW_DIR)/common/checks.tcl \
                 $(FLOW_DIR)/rules/manufacturability.tcl
 
-PARTITION_VIEWS := $(BUILD_DIR)/thp_partition/views/thp_partition.lef \
-                   $(BUILD_DIR)/thp_partition/views/thp_partition_slow.lib
+# The top reads the routed partition's views, or with PARTITION_VIEW_DIR =
+# abstract the placed partition's, which lets the top start before the
+# partition is routed.
+PARTITION_VIEW_DIR ?= views
+PARTITION_VIEWS := $(BUILD_DIR)/thp_partition/$(PARTITION_VIEW_DIR)/thp_partition.lef \
+                   $(BUILD_DIR)/thp_partition/$(PARTITION_VIEW_DIR)/thp_partition_slow.lib
 thp_partition_VIEWS :=
 thp_top_VIEWS       := $(PARTITION_VIEWS)
 
@@ -24,6 +28,7 @@ rules:
 # OPENROAD STAGE
 # $(call openroad_stage,LEVEL,SCRIPT)
 openroad_stage = env FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD_DIR)/$(1) \
+  FLOW_PARTITION_VIEWS=$(BUILD_DIR)/thp_partition/$(PARTITION_VIEW_DIR) \
   FLOW_SDC=$(PROJECT_ROOT)/constraints/$(1).sdc FLOW_NETLIST=$(BUILD_DIR)/$(1)/1_synth.v \
   PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) QT_QPA_PLATFORM=offscreen \
   openroad -no_init -no_splash -exit $(2)
@@ -43,7 +48,8 @@ $(1)_INPUTS := $(COMMON_TCL) $(FLOW_DIR)/$(1)/settings.tcl $$($(1)_SDC) $$($(1)_
 synth-$(1):
 	STAGE_LOG=$$($(1)_BUILD)/logs/1_synth.log $(RUN_STAGE) $$($(1)_BUILD)/1_synth.v \
 	  $(RTL_FILES) $(FLOW_DIR)/$(1)/config.mk $(FLOW_DIR)/synth.sh $$($(1)_SDC) $$($(1)_VIEWS) -- \
-	  env NUM_CORES=$(NUM_CORES) $(FLOW_DIR)/synth.sh $(1) $$($(1)_BUILD)
+	  env NUM_CORES=$(NUM_CORES) FLOW_PARTITION_VIEWS=$(BUILD_DIR)/thp_partition/$(PARTITION_VIEW_DIR) \
+	  $(FLOW_DIR)/synth.sh $(1) $$($(1)_BUILD)
 
 outline-$(1): synth-$(1)
 	STAGE_LOG=$$($(1)_BUILD)/logs/2_floorplan.log $(RUN_STAGE) $$($(1)_BUILD)/2_floorplan.odb \
@@ -69,7 +75,7 @@ place-$(1): floorplan-$(1)
 	STAGE_LOG=$$($(1)_BUILD)/logs/5_place.log $(RUN_STAGE) $$($(1)_BUILD)/5_place.odb \
 	  $$($(1)_INPUTS) $$($(1)_BUILD)/4_pdn.odb $(FLOW_DIR)/common/place.tcl \
 	  $(FLOW_DIR)/common/scan_chains.tcl $(FLOW_DIR)/common/tie_cells.tcl \
-	  $(FLOW_DIR)/common/reports.tcl $(FLOW_DIR)/$(1)/pins.tcl -- \
+	  $(FLOW_DIR)/common/reports.tcl $(FLOW_DIR)/$(1)/pins.tcl $(wildcard $(FLOW_DIR)/$(1)/guides.tcl) -- \
 	  $(call openroad_stage,$(1),$(FLOW_DIR)/common/place.tcl)
 endef
 
@@ -77,9 +83,9 @@ $(eval $(call level_stages,thp_partition))
 $(eval $(call level_stages,thp_top))
 
 # PARTITION ABSTRACT
-# The placed partition as the top sees it: a LEF abstract and a timing model
-# for each corner, each written in a session with that corner alone. The
-# top's own stages read the slow model.
+# The placed partition as the top sees it before routing: a LEF abstract and
+# a timing model for each corner, each written in a session with that corner
+# alone.
 PARTITION_INPUTS = $(thp_partition_INPUTS) $(BUILD_DIR)/thp_partition/5_place.odb \
   $(FLOW_DIR)/common/abstract.tcl
 
@@ -87,61 +93,82 @@ PARTITION_INPUTS = $(thp_partition_INPUTS) $(BUILD_DIR)/thp_partition/5_place.od
 abstract-thp_partition: place-thp_partition
 	for corner in slow typ fast; do \
 	  STAGE_LOG=$(BUILD_DIR)/thp_partition/logs/6_abstract_$$corner.log $(RUN_STAGE) \
-	    $(BUILD_DIR)/thp_partition/views/thp_partition_$$corner.lib $(PARTITION_INPUTS) -- \
+	    $(BUILD_DIR)/thp_partition/abstract/thp_partition_$$corner.lib $(PARTITION_INPUTS) -- \
 	    env FLOW_CORNER=$$corner $(call openroad_stage,thp_partition,$(FLOW_DIR)/common/abstract.tcl) \
 	    || exit 1; \
 	done
 
-synth-thp_top: abstract-thp_partition
+synth-thp_top: $(if $(filter abstract,$(PARTITION_VIEW_DIR)),abstract-thp_partition,views-thp_partition)
 
-# CLOCK TREE, ROUTING, GDS AND VIEWS OF THE PARTITION
-# The views written here replace the placed abstract once the partition is
-# routed; both targets write the same file names.
-ROUTE_INPUTS = $(thp_partition_INPUTS) $(FLOW_DIR)/common/corners.tcl $(FLOW_DIR)/common/reports.tcl
+# CLOCK TREE, ROUTING, ECO, GDS
+ROUTE_SCRIPTS = $(FLOW_DIR)/common/corners.tcl $(FLOW_DIR)/common/reports.tcl $(FLOW_DIR)/common/extract.tcl
 SRAM_MASTER := RM_IHPSG13_1P_512x64_c2_bm_bist
+STDCELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 GDS_ALLOW_EMPTY := RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
-.PHONY: cts-thp_partition grt-thp_partition route-thp_partition finish-thp_partition gds-thp_partition views-thp_partition
+thp_partition_LEFS := $(PLATFORM_DIR)/lef/$(SRAM_MASTER).lef
+thp_partition_GDS  := $(STDCELL_GDS) $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(SRAM_MASTER).gds
+thp_top_LEFS       := $(BUILD_DIR)/thp_partition/views/thp_partition.lef
+thp_top_GDS        := $(STDCELL_GDS) $(BUILD_DIR)/thp_partition/6_final.gds
 
-cts-thp_partition: place-thp_partition
-	STAGE_LOG=$(thp_partition_BUILD)/logs/6_1_cts.log $(RUN_STAGE) $(thp_partition_BUILD)/6_1_cts.odb \
-	  $(ROUTE_INPUTS) $(thp_partition_BUILD)/5_place.odb $(FLOW_DIR)/common/cts.tcl -- \
-	  $(call openroad_stage,thp_partition,$(FLOW_DIR)/common/cts.tcl)
+# $(call routed_stages,LEVEL)
+define routed_stages
+.PHONY: cts-$(1) grt-$(1) route-$(1) eco-$(1) finish-$(1) gds-$(1)
 
-grt-thp_partition: cts-thp_partition
-	STAGE_LOG=$(thp_partition_BUILD)/logs/6_2_grt.log $(RUN_STAGE) $(thp_partition_BUILD)/6_2_grt.odb \
-	  $(ROUTE_INPUTS) $(thp_partition_BUILD)/6_1_cts.odb $(FLOW_DIR)/common/global_route.tcl -- \
-	  $(call openroad_stage,thp_partition,$(FLOW_DIR)/common/global_route.tcl)
+cts-$(1): place-$(1)
+	STAGE_LOG=$$($(1)_BUILD)/logs/6_1_cts.log $(RUN_STAGE) $$($(1)_BUILD)/6_1_cts.odb \
+	  $$($(1)_INPUTS) $(ROUTE_SCRIPTS) $$($(1)_BUILD)/5_place.odb $(FLOW_DIR)/common/cts.tcl -- \
+	  $(call openroad_stage,$(1),$(FLOW_DIR)/common/cts.tcl)
 
-route-thp_partition: grt-thp_partition
-	STAGE_LOG=$(thp_partition_BUILD)/logs/6_3_route.log $(RUN_STAGE) $(thp_partition_BUILD)/6_3_route.odb \
-	  $(ROUTE_INPUTS) $(thp_partition_BUILD)/6_2_grt.odb $(FLOW_DIR)/common/route.tcl $(FLOW_DIR)/common/route_checks.tcl -- \
-	  $(call openroad_stage,thp_partition,$(FLOW_DIR)/common/route.tcl)
+grt-$(1): cts-$(1)
+	STAGE_LOG=$$($(1)_BUILD)/logs/6_2_grt.log $(RUN_STAGE) $$($(1)_BUILD)/6_2_grt.odb \
+	  $$($(1)_INPUTS) $(ROUTE_SCRIPTS) $$($(1)_BUILD)/6_1_cts.odb $(FLOW_DIR)/common/global_route.tcl -- \
+	  $(call openroad_stage,$(1),$(FLOW_DIR)/common/global_route.tcl)
 
-finish-thp_partition: route-thp_partition
-	STAGE_LOG=$(thp_partition_BUILD)/logs/6_4_finish.log $(RUN_STAGE) $(thp_partition_BUILD)/6_final.odb \
-	  $(ROUTE_INPUTS) $(thp_partition_BUILD)/6_3_route.odb $(FLOW_DIR)/common/finish.tcl -- \
-	  $(call openroad_stage,thp_partition,$(FLOW_DIR)/common/finish.tcl)
+route-$(1): grt-$(1)
+	STAGE_LOG=$$($(1)_BUILD)/logs/6_3_route.log $(RUN_STAGE) $$($(1)_BUILD)/6_3_route.odb \
+	  $$($(1)_INPUTS) $(ROUTE_SCRIPTS) $$($(1)_BUILD)/6_2_grt.odb $(FLOW_DIR)/common/route.tcl \
+	  $(FLOW_DIR)/common/route_checks.tcl -- \
+	  $(call openroad_stage,$(1),$(FLOW_DIR)/common/route.tcl)
+
+# The last repairs run on extracted parasitics of the routed database.
+eco-$(1): route-$(1)
+	STAGE_LOG=$$($(1)_BUILD)/logs/6_4_eco.log $(RUN_STAGE) $$($(1)_BUILD)/6_4_eco.odb \
+	  $$($(1)_INPUTS) $(ROUTE_SCRIPTS) $$($(1)_BUILD)/6_3_route.odb $(FLOW_DIR)/common/eco.tcl \
+	  $(FLOW_DIR)/common/route_checks.tcl -- \
+	  $(call openroad_stage,$(1),$(FLOW_DIR)/common/eco.tcl)
+
+finish-$(1): eco-$(1)
+	STAGE_LOG=$$($(1)_BUILD)/logs/6_5_finish.log $(RUN_STAGE) $$($(1)_BUILD)/6_final.odb \
+	  $$($(1)_INPUTS) $(ROUTE_SCRIPTS) $$($(1)_BUILD)/6_4_eco.odb $(FLOW_DIR)/common/finish.tcl -- \
+	  $(call openroad_stage,$(1),$(FLOW_DIR)/common/finish.tcl)
 
 # KLayout reads the DEF with the LEFs named in a .lyt, whose paths count
 # from the DEF's folder. The SRAM layout holds empty bit-kit cells.
-gds-thp_partition: finish-thp_partition
+gds-$(1): finish-$(1)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
-	  --output $(thp_partition_BUILD)/klayout.lyt --reference-dir $(thp_partition_BUILD) \
-	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/$(SRAM_MASTER).lef \
+	  --output $$($(1)_BUILD)/klayout.lyt --reference-dir $$($(1)_BUILD) \
+	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $$($(1)_LEFS) \
 	  --map-files $(PLATFORM_DIR)/sg13g2.map
-	STAGE_LOG=$(thp_partition_BUILD)/logs/6_5_gds.log $(RUN_STAGE) $(thp_partition_BUILD)/6_final.gds \
-	  $(thp_partition_BUILD)/6_final.def $(thp_partition_BUILD)/klayout.lyt -- \
-	  env GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=thp_partition \
-	    -rd in_def=$(thp_partition_BUILD)/6_final.def -rd tech_file=$(thp_partition_BUILD)/klayout.lyt \
-	    -rd layer_map= -rd seal_file= -rd out_file=$(thp_partition_BUILD)/6_final.gds \
-	    -rd in_files="$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(SRAM_MASTER).gds" \
-	    -r $(FLOW_HOME)/util/def2stream.py
+	STAGE_LOG=$$($(1)_BUILD)/logs/6_6_gds.log $(RUN_STAGE) $$($(1)_BUILD)/6_final.gds \
+	  $$($(1)_BUILD)/6_final.def $$($(1)_BUILD)/klayout.lyt $$($(1)_GDS) -- \
+	  env GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(1) \
+	    -rd in_def=$$($(1)_BUILD)/6_final.def -rd tech_file=$$($(1)_BUILD)/klayout.lyt \
+	    -rd layer_map= -rd seal_file= -rd out_file=$$($(1)_BUILD)/6_final.gds \
+	    -rd in_files="$$($(1)_GDS)" -r $(FLOW_HOME)/util/def2stream.py
+endef
 
+$(eval $(call routed_stages,thp_partition))
+$(eval $(call routed_stages,thp_top))
+
+# PARTITION VIEWS
 # One openroad session per corner, so each view has its own corner's delays.
+.PHONY: views-thp_partition
 views-thp_partition: finish-thp_partition
 	for corner in slow typ fast; do \
-	  STAGE_LOG=$(thp_partition_BUILD)/logs/6_6_views_$$corner.log $(RUN_STAGE) \
-	    $(thp_partition_BUILD)/views/thp_partition_$$corner.lib $(ROUTE_INPUTS) \
+	  STAGE_LOG=$(thp_partition_BUILD)/logs/6_7_views_$$corner.log $(RUN_STAGE) \
+	    $(thp_partition_BUILD)/views/thp_partition_$$corner.lib $(thp_partition_INPUTS) $(ROUTE_SCRIPTS) \
 	    $(thp_partition_BUILD)/6_final.odb $(FLOW_DIR)/common/views.tcl -- \
 	    env FLOW_CORNER=$$corner $(call openroad_stage,thp_partition,$(FLOW_DIR)/common/views.tcl) || exit 1; \
 	done
+
+gds-thp_top: gds-thp_partition

@@ -1,4 +1,4 @@
-include = "signoff/thp_partition.limits.toml"
+include = ["signoff/thp_partition.limits.toml", "signoff/thp_partition.sources.toml"]
 design = "designs/thp_partition.json"
 
 [files]
@@ -16,6 +16,13 @@ sdc = ["constraints/thp_partition.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# IR DROP
+# The feed points, where the chip's TopMetal2 straps cross the TopMetal1
+# pins, are generated from the final database by scripts/ir_sources.tcl.
+[[rebuilt]]
+committed = "signoff/thp_partition.sources.toml"
+built = "build/thp_partition/thp_partition.sources.toml"
 
 [power]
 workload = "test=workload"

@@ -1,6 +1,11 @@
 include = "signoff/thp_top.limits.toml"
 design = "designs/thp_top.json"
 
+# The routed partition's views; CI's early check reads the placed abstract
+# with -D partition_views=abstract.
+[vars]
+partition_views = "views"
+
 [files]
 synth = "build/thp_top/1_synth.v"
 odb = "build/thp_top/6_final.odb"
@@ -19,9 +24,9 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "thp_partition"
-lef = "build/thp_partition/views/thp_partition.lef"
+lef = "build/thp_partition/$partition_views/thp_partition.lef"
 gds = "build/thp_partition/6_final.gds"
-lib = { slow = "build/thp_partition/views/thp_partition_slow.lib", typical = "build/thp_partition/views/thp_partition_typ.lib", fast = "build/thp_partition/views/thp_partition_fast.lib" }
+lib = { slow = "build/thp_partition/$partition_views/thp_partition_slow.lib", typical = "build/thp_partition/$partition_views/thp_partition_typ.lib", fast = "build/thp_partition/$partition_views/thp_partition_fast.lib" }
 
 [[allow]]
 what = "unread_input"

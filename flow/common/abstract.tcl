@@ -1,14 +1,14 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 open_stage 5_place.odb
-file mkdir $build/views
+file mkdir $build/abstract
 
 # LAYOUT ABSTRACT
 # Written with the slow view. TopMetal1 holds nothing but the supply pins,
 # so its obstruction is left out: the top's own straps then run over the
 # pins and join them.
 if {$corner eq "slow"} {
-  set lef $build/views/$level.lef
+  set lef $build/abstract/$level.lef
   write_abstract_lef -bloat_occupied_layers $lef.full
   set input [open $lef.full]
   set output [open $lef w]
@@ -39,7 +39,7 @@ if {$corner eq "slow"} {
 estimate_parasitics -placement
 unset_timing_derate
 set_drive 0 [all_inputs]
-set model $build/views/${level}_$corner.lib
+set model $build/abstract/${level}_$corner.lib
 write_timing_model -library_name ${level}_$corner -cell_name $level $model.full
 
 # The placed partition has no clock tree yet, and the model's clock tree

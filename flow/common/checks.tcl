@@ -13,6 +13,7 @@ proc read_constraints {sdc} {
   if {[llength $warnings] > 0} {
     utl::error FLW 21 "[file tail $sdc] gave [llength $warnings] warnings, first: [lindex $warnings 0]"
   }
+  set_max_transition $::repair_max_transition [current_design]
 }
 
 # Objects that one category of check_setup lists.

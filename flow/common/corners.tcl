@@ -21,7 +21,7 @@ proc open_routed_stage {odb} {
   read_db $build/$odb
   set ::clock_tree_built 1
   read_constraints $::env(FLOW_SDC)
-  source $platform/setRC.tcl
+  apply_wire_rc {slow fast}
   apply_clock_layers
 }
 
@@ -33,7 +33,9 @@ proc apply_clock_layers {} {
   global rules_trunk_layers min_routing_layer max_routing_layer
   set_routing_layers -signal $min_routing_layer-$max_routing_layer \
     -clock [lindex $rules_trunk_layers 0]-[lindex $rules_trunk_layers end]
-  set_wire_rc -clock -layers $rules_trunk_layers
+  foreach corner {slow fast} {
+    set_wire_rc -clock -layers $rules_trunk_layers -corner $corner
+  }
 }
 
 # Clock nets that reach no flop or SRAM clock pin directly: the trunk of
@@ -87,7 +89,7 @@ proc report_clock_tree {path} {
     set macros {}
     dict for {pin corners} $latencies {
       set value [expr {1e9 * [dict get $corners $corner]}]
-      if {[get_property [$pin instance] ref_name] eq $sram_master} {
+      if {[info exists sram_master] && [get_property [$pin instance] ref_name] eq $sram_master} {
         lappend macros $value
       } else {
         lappend flops $value
@@ -107,4 +109,81 @@ proc report_clock_tree {path} {
     }
   }
   close $report
+}
+
+# RESERVED TRACKS
+# The track grid leaves the reserved Metal5 tracks out, but the router still
+# crossed them with short jogs against the preferred direction (195 in the
+# first routed pass). While it runs, each reserved track is covered by an
+# obstruction of the layer's minimum width.
+proc cover_reserved_tracks {} {
+  global rules_reserved_layer rules_reserved_period rules_reserved_pitch rules_reserved_offset
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $rules_reserved_layer]
+  set die [$block getDieArea]
+  set period [um [expr {$rules_reserved_period * $rules_reserved_pitch}]]
+  set half_width [expr {[$layer getWidth] / 2}]
+  set ::reserved_obstructions {}
+  for {set y [um $rules_reserved_offset]} {$y <= [$die yMax]} {incr y $period} {
+    lappend ::reserved_obstructions [odb::dbObstruction_create $block $layer [$die xMin] \
+      [expr {max($y - $half_width, [$die yMin])}] [$die xMax] [expr {min($y + $half_width, [$die yMax])}]]
+  }
+}
+
+proc uncover_reserved_tracks {} {
+  foreach obstruction $::reserved_obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+  set ::reserved_obstructions {}
+}
+
+# DETAILED ROUTE
+# The layer range comes from set_routing_layers: Metal1 carries pins only.
+proc route_detail {report} {
+  global build
+  detailed_route -output_drc $build/reports/$report.rpt -verbose 1
+}
+
+# ANTENNAS
+# A diode needs a free site, so the fill gives way for each repair round
+# and returns after it. The routed cells stay where they are: moving them
+# would leave wires that the router no longer connects (DRT-0206).
+proc repair_routed_antennas {fill_cells report} {
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+    remove_fillers
+    set placed [dict create]
+    foreach inst [$block getInsts] {
+      dict set placed [$inst getName] [$inst getPlacementStatus]
+    }
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+    # The new diodes alone are legalised again with the rule padding, which
+    # the repair does not apply.
+    foreach inst [$block getInsts] {
+      if {[dict exists $placed [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+      }
+    }
+    apply_rule_padding
+    detailed_placement
+    foreach inst [$block getInsts] {
+      if {[dict exists $placed [$inst getName]]} {
+        $inst setPlacementStatus [dict get $placed [$inst getName]]
+      }
+    }
+    filler_placement $fill_cells
+    global_connect
+    route_detail $report
+  }
+}
+
+# EXTRACTION
+# Each corner reads its own file, extracted from a saved database.
+proc extract_corner_parasitics {odb prefix} {
+  global flow_dir
+  exec env EXTRACT_ODB=$odb EXTRACT_PREFIX=$prefix openroad -no_init -no_splash -exit \
+    $flow_dir/common/extract.tcl >@ stdout 2>@ stderr
+  foreach corner {slow fast} {
+    read_spef -corner $corner ${prefix}_$corner.spef
+  }
 }

@@ -7,7 +7,7 @@ source $flow_dir/common/reports.tcl
 read_corner_libraries
 read_db $build/5_place.odb
 read_constraints $::env(FLOW_SDC)
-source $platform/setRC.tcl
+apply_wire_rc {slow fast}
 apply_clock_layers
 set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
 apply_rule_padding
@@ -19,7 +19,7 @@ set block [ord::get_db_block]
 # leave the clock net here and join the register tree once it is built.
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $sram_master} {
+  if {[info exists sram_master] && [[$inst getMaster] getName] eq $sram_master} {
     set iterm [$inst findITerm A_CLK]
     $iterm disconnect
     lappend sram_clock_pins $iterm
@@ -28,20 +28,21 @@ foreach inst [$block getInsts] {
 
 # TREE
 # The kit's Liberty sets a fanout limit of 8, which holds for clock nets
-# too, so leaf clusters take at most 8 sinks. At 100 um between buffers the
-# root of one gated tree drove 16 buffers. A tree of sg13g2_buf_16 was
-# 0.18 ns faster but took 17,000 um2 more. The trunk rule goes on after the
-# repairs, which can stop on a net that carries one (ODB-0445).
-clock_tree_synthesis -root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_8 \
-  -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+# too, so leaf clusters take at most 8 sinks. Buffers and their spacing are
+# the level's. The trunk rule goes on after the repairs, which can stop on a
+# net that carries one (ODB-0445).
+clock_tree_synthesis -root_buf sg13g2_buf_16 -tree_buf $cts_tree_buffer \
+  -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 75 -apply_ndr none -repair_clock_nets
+  -distance_between_buffers $cts_buffer_distance -apply_ndr none -repair_clock_nets
 report_cts -out_file $build/reports/cts_builder.txt
 
 # SRAMS ON THE REGISTER TREE
-# Each SRAM clock pin joins the nearest leaf net of the ungated tree that
-# has room under the fanout limit, so that it is clocked with the flops. A
-# gated net must never take an SRAM, whose clock runs in every cycle.
+# Each SRAM clock pin gets a leaf buffer of its own beside the pin, fed from
+# the net that feeds the nearest leaf buffer of the ungated tree, so the SRAM
+# is clocked at the flops' depth. Joined to a leaf net instead, a pin 100 to
+# 280 um away slowed the flops' clock edges on that net (279 ps at typical).
+# A gated net must never take an SRAM, whose clock runs in every cycle.
 proc gated_clock_net {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     if {[llength [$net getBTerms]] > 0} {
@@ -76,20 +77,26 @@ proc leaf_clock_nets {} {
         incr flops
       }
     }
-    if {$flops > 0 && [llength [$net getITerms]] <= 8 && ![gated_clock_net $net]} {
+    if {$flops > 0 && ![gated_clock_net $net]} {
       lappend leaves $net
     }
   }
   return $leaves
 }
 
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
 set report [open $build/reports/sram_clocks.txt w]
+set index 0
 foreach iterm $sram_clock_pins {
   set pin [[$iterm getBBox] ll]
   set best ""
   set best_distance 0
   foreach net [leaf_clock_nets] {
     set driver [[$net getFirstOutput] getInst]
+    set parent [[$driver findITerm A] getNet]
+    if {[llength [$parent getITerms]] >= 8} {
+      continue
+    }
     lassign [$driver getLocation] x y
     set distance [expr {abs($x - [lindex $pin 0]) + abs($y - [lindex $pin 1])}]
     if {$best eq "" || $distance < $best_distance} {
@@ -97,11 +104,27 @@ foreach iterm $sram_clock_pins {
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts $report [format "%-40s %-40s %7.1f um" [plain_name [$iterm getInst]] [$best getName] \
-    [ord::dbu_to_microns $best_distance]]
+  set parent [[[[$best getFirstOutput] getInst] findITerm A] getNet]
+  set sram [$iterm getInst]
+  set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
+  set clock_net [odb::dbNet_create $block sram_clock_$index]
+  $clock_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm X] connect $clock_net
+  $iterm connect $clock_net
+  # Beside the pin, outside the halo, on the side that the pins face.
+  set halo_step [um 25]
+  set sram_box [$sram getBBox]
+  set buffer_y [expr {[lindex $pin 1] < ([$sram_box yMin] + [$sram_box yMax]) / 2 ?
+    [$sram_box yMin] - $halo_step : [$sram_box yMax] + $halo_step}]
+  $buffer setLocation [lindex $pin 0] $buffer_y
+  $buffer setPlacementStatus PLACED
+  puts $report [format "%-40s %-24s from %-32s %7.1f um" [plain_name $sram] [$buffer getName] \
+    [$parent getName] [ord::dbu_to_microns $best_distance]]
+  incr index
 }
 close $report
+global_connect
 
 # TIMING AFTER THE TREE
 # Port budgets now count from the registers' mean clock arrival.

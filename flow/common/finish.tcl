@@ -2,11 +2,10 @@ source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/common/corners.tcl
 source $flow_dir/common/reports.tcl
 
-open_routed_stage 6_3_route.odb
+open_routed_stage 6_4_eco.odb
 set block [ord::get_db_block]
 
 # FINAL DATABASE
-# Written ahead of extraction, which drops the router's patches.
 global_connect
 check_placement -verbose
 check_supplies {VDD VSS}
@@ -16,14 +15,7 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 write_verilog -remove_cells $fill_cells $build/6_final.v
 
 # PARASITICS
-# The kit's extraction rules, as sign-off reads them. The one file serves
-# both corners here; sign-off scales it to its max and min RC itself.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-write_spef $build/6_final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/6_final.spef
-}
+extract_corner_parasitics $build/6_final.odb $build/6_final
 
 # REPORTS
 report_clock_tree $build/reports/final_clock.txt

@@ -7,15 +7,54 @@ set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_
 apply_rule_padding
 
 # LAYER ADJUSTMENTS
-# The gain SRAM walls off the west half of the band, so every coefficient
-# bit for the south SRAMs detours east around it. With 0.65 on Metal2 and
-# 0.5 on Metal3 those detours overflowed (136 after 50 iterations); 0.3
-# routes clean. Metal5 has already lost its reserved tracks and the strap
-# tracks from its grid.
-set_global_routing_layer_adjustment Metal2 0.3
-set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+dict for {layer adjustment} $grt_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# BLOCK EDGE DIODES
+# The partition's abstract has no antenna values, so a net that crosses its
+# edge can break the antenna rule in the GDS while check_antennas passes.
+# Each partition input, and each gate input that a partition output drives,
+# gets a diode beside it before routing.
+if {[info exists partition_master]} {
+  set block [ord::get_db_block]
+  set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+  set diodes 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $partition_master} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set targets {}
+      if {[$iterm isInputSignal]} {
+        lappend targets $iterm
+      } elseif {[$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+            lappend targets $load
+          }
+        }
+      }
+      foreach target $targets {
+        lassign [$target getAvgXY] found x y
+        set diode [odb::dbInst_create $block $diode_master edge_diode_$diodes]
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $net
+        incr diodes
+      }
+    }
+  }
+  global_connect
+  apply_rule_padding
+  detailed_placement
+  check_placement -verbose
+  utl::info FLW 45 "$diodes diodes at the partitions' edges"
+}
 
 # GLOBAL ROUTE
 global_route -congestion_iterations 50 -verbose \

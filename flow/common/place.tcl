@@ -12,6 +12,9 @@ check_macros
 set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 apply_rule_padding
+if {[file exists $flow_dir/$level/guides.tcl]} {
+  source $flow_dir/$level/guides.tcl
+}
 
 # GLOBAL PLACEMENT
 # Ports are buffered first, then placed by interface once the cells have

@@ -27,53 +27,21 @@ filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
-# RESERVED TRACKS
-# The track grid leaves the reserved Metal5 tracks out, but the router still
-# crossed them with short jogs against the preferred direction (195 in the
-# first routed pass). While it runs, each reserved track is covered by an
-# obstruction of the layer's minimum width.
-set reserved_layer [[ord::get_db_tech] findLayer $rules_reserved_layer]
-set die [$block getDieArea]
-set reserved_period [um [expr {$rules_reserved_period * $rules_reserved_pitch}]]
-set half_width [expr {[$reserved_layer getWidth] / 2}]
-set reserved_blocks {}
-for {set y [um $rules_reserved_offset]} {$y <= [$die yMax]} {incr y $reserved_period} {
-  lappend reserved_blocks [odb::dbObstruction_create $block $reserved_layer [$die xMin] \
-    [expr {max($y - $half_width, [$die yMin])}] [$die xMax] [expr {min($y + $half_width, [$die yMax])}]]
-}
-
 # DETAILED ROUTE
-# The layer range comes from set_routing_layers: Metal1 carries pins only.
-proc route_detail {} {
-  global build
-  detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
-}
-route_detail
-
-# ANTENNAS
-# A diode needs a free site, so the fill gives way for each repair round
-# and returns after it. The routed cells stay where they are: moving them
-# would leave wires that the router no longer connects (DRT-0206).
-for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
-  remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
-  filler_placement $fill_cells
-  global_connect
-  route_detail
-}
+cover_reserved_tracks
+route_detail route_drc
+repair_routed_antennas $fill_cells route_drc
 check_antennas -report_file $build/reports/route_antennas.txt
-foreach obstruction $reserved_blocks {
-  odb::dbObstruction_destroy $obstruction
-}
+uncover_reserved_tracks
 
 # PLACEMENT AND SUPPLY PINS
-# The repair places its diodes without the rule padding, so a diode can
-# abut a padded cell. That is reported here and left to the rule report.
 set placement_legal [expr {![catch {check_placement -verbose} placement_message]}]
 if {!$placement_legal} {
   utl::warn FLW 32 "routed placement: $placement_message"
 }
 check_supplies {VDD VSS}
-write_db $build/6_3_route.unchecked.odb
+set routed_stage 6_3_route
+set routed_name route
+write_db $build/$routed_stage.unchecked.odb
 
 source $flow_dir/common/route_checks.tcl

@@ -49,6 +49,8 @@ proc wire_shapes {net} {
 # Reserved Metal5 tracks: no shape may reach a reserved track's wire, the
 # track's centre line with half the minimum width on either side.
 set reserved_offset [um $rules_reserved_offset]
+set reserved_period [um [expr {$rules_reserved_period * $rules_reserved_pitch}]]
+set half_width [expr {[[[ord::get_db_tech] findLayer $rules_reserved_layer] getWidth] / 2}]
 set reserved_hits {}
 
 # Trunk nets: wire length on each layer. Vias and the short pieces that
@@ -88,13 +90,13 @@ foreach net [$block getNets] {
 
 # REPORTS
 set drc_count 0
-if {[file exists $build/reports/route_drc.rpt]} {
-  set input [open $build/reports/route_drc.rpt]
+if {[file exists $build/reports/${routed_name}_drc.rpt]} {
+  set input [open $build/reports/${routed_name}_drc.rpt]
   set drc_count [regexp -all -line {^\s*violation type:} [read $input]]
   close $input
 }
 lassign [standard_cell_area] cell_area cells buffers
-set report [open $build/reports/route_summary.txt w]
+set report [open $build/reports/${routed_name}_summary.txt w]
 puts $report "router_violations $drc_count"
 puts $report "antenna_violations [check_antennas]"
 puts $report "placement_legal $placement_legal"
@@ -110,7 +112,7 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   puts $report [format "trunk_wire_%s_um %.1f" $layer [ord::dbu_to_microns $length]]
 }
 close $report
-set report [open $build/reports/route_wires.txt w]
+set report [open $build/reports/${routed_name}_wires.txt w]
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   set length [expr {[dict exists $wire_length $layer] ? [dict get $wire_length $layer] : 0}]
   puts $report [format "wire_length_%s_um %.0f" $layer [ord::dbu_to_microns $length]]
@@ -118,9 +120,9 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 close $report
 
 if {$drc_count > 0 || [llength $reserved_hits] > 0} {
-  write_db $build/6_3_route.failed.odb
+  write_db $build/$routed_stage.failed.odb
   utl::error FLW 31 "$drc_count routing violations and [llength $reserved_hits] shapes on reserved tracks"
 }
 
-save_stage 6_3_route.odb
-file delete $build/6_3_route.unchecked.odb
+save_stage $routed_stage.odb
+file delete $build/$routed_stage.unchecked.odb

@@ -6,6 +6,13 @@ set platform $::env(PLATFORM_DIR)
 set_thread_count $::env(NUM_CORES)
 
 source $flow_dir/rules/manufacturability.tcl
+
+# REPAIR SLEW TARGET
+# The kit's cells allow 2.5 ns of slew, and the repairs left buf_1 cells
+# driving 0.3 pF nets at 1.7 to 2.1 ns, whose delay the routed parasitics
+# then raised by up to 0.4 ns. The flow repairs to 0.75 ns instead. The
+# SDC, which sign-off reads, keeps the library's limit.
+set repair_max_transition 0.75
 source $flow_dir/$level/settings.tcl
 source $flow_dir/common/checks.tcl
 
@@ -57,11 +64,46 @@ proc read_technology {} {
 }
 
 proc open_stage {odb} {
-  global build platform
+  global build
   read_libraries
   read_db $build/$odb
   read_constraints $::env(FLOW_SDC)
-  source $platform/setRC.tcl
+  apply_wire_rc
+}
+
+# WIRE PARASITICS
+# Sign-off extracts the slow corner with 1.12 times the nominal resistance
+# and capacitance and the fast one with 0.88 times. The kit's estimates are
+# scaled alike, so that repairs aim at the parasitics that sign-off reads.
+set rc_factors {slow 1.12 typ 1.0 fast 0.88}
+
+proc apply_wire_rc {{corners {}}} {
+  global platform rc_factors corner
+  set input [open $platform/setRC.tcl]
+  set commands [read $input]
+  close $input
+  foreach line [split $commands "\n"] {
+    if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s} $line]} {
+      continue
+    }
+    foreach session_corner [expr {$corners eq {} ? [list $corner] : $corners}] {
+      set factor [dict get $rc_factors $session_corner]
+      set scaled {}
+      set words [regexp -all -inline {\S+} $line]
+      for {set i 0} {$i < [llength $words]} {incr i} {
+        set word [lindex $words $i]
+        lappend scaled $word
+        if {$word in {-resistance -capacitance}} {
+          incr i
+          lappend scaled [expr {[lindex $words $i] * $factor}]
+        }
+      }
+      if {$corners ne {}} {
+        lappend scaled -corner $session_corner
+      }
+      {*}$scaled
+    }
+  }
 }
 
 proc save_stage {odb} {

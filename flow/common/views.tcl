@@ -6,8 +6,8 @@ read_libraries
 read_db $build/6_final.odb
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
-source $platform/setRC.tcl
-read_spef $build/6_final.spef
+apply_wire_rc
+read_spef $build/6_final_$corner.spef
 set views $build/views
 file mkdir $views
 
@@ -38,7 +38,6 @@ if {$corner eq "slow"} {
   close $output
   file delete $lef.full
   file copy -force $build/6_final.v $views/$level.v
-  file copy -force $build/6_final.spef $views/$level.spef
 }
 
 # TIMING MODEL
@@ -47,4 +46,5 @@ if {$corner eq "slow"} {
 # and the ports' driving cell would be counted into every arc.
 unset_timing_derate
 set_drive 0 [all_inputs]
+file copy -force $build/6_final_$corner.spef $views/${level}_$corner.spef
 write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib

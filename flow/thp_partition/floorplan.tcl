@@ -6,7 +6,7 @@ read_libraries
 read_verilog $::env(FLOW_NETLIST)
 link_design thp_partition
 read_constraints $::env(FLOW_SDC)
-source $platform/setRC.tcl
+apply_wire_rc
 
 # OUTLINE
 # Sized from the first placement's cell area for 53% of the open area. The

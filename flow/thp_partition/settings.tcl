@@ -22,9 +22,31 @@ set synchronizer_first_stages {}
 # after global routing).
 set scan_strips rows
 
-# PLACEMENT AND ROUTING
+# PLACEMENT
+# The north-west keep-out takes 84,000 um2 of rows, so the placer's target
+# density rises from 0.60 to 0.68.
+set place_density 0.68
+set keepout_halo 20.0
+set keepout_open_rows 31.5
+set keepout_port_strip 50.0
+
+# ROUTING
 # Signals stay on Metal2 to Metal5: TopMetal1 carries the grid and
 # TopMetal2 belongs to the chip.
-set place_density 0.60
 set min_routing_layer Metal2
 set max_routing_layer Metal5
+
+# GLOBAL ROUTING
+# The gain SRAM walls off the west half of the band, so every coefficient
+# bit for the south SRAMs detours east around it. With 0.65 on Metal2 and
+# 0.5 on Metal3 those detours overflowed (136 after 50 iterations); 0.3
+# routes clean. Metal5 has already lost its reserved tracks and the strap
+# tracks from its grid.
+set grt_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+
+# CLOCK TREE
+# At 100 um between buffers the root of one gated tree drove 16 buffers. A
+# tree of sg13g2_buf_16 was 0.18 ns faster but took 17,000 um2 more.
+set cts_tree_buffer sg13g2_buf_8
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8}
+set cts_buffer_distance 75

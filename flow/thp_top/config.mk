@@ -14,11 +14,11 @@ export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES ?= $(filter-out %/thp_partition.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
 export SDC_FILE ?= $(PROJECT_ROOT)/constraints/thp_top.sdc
 
-# PLACED PARTITION
-# The partition enters as a black box with the abstract and the slow-corner
-# timing model of its placed database. The SRAM's view is read as well,
-# because the SRAM wrapper is among the sources.
-PARTITION_VIEWS = $(BUILD_DIR)/thp_partition/views
+# PARTITION
+# The partition enters as a black box with its abstract and slow-corner
+# timing model, from the routed views or the placed abstract. The SRAM's
+# view is read as well, because the SRAM wrapper is among the sources.
+PARTITION_VIEWS = $(FLOW_PARTITION_VIEWS)
 SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
 export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/thp_partition.lef
 export ADDITIONAL_LIBS = $(PARTITION_VIEWS)/thp_partition_slow.lib \

@@ -6,7 +6,7 @@ read_libraries
 read_verilog $::env(FLOW_NETLIST)
 link_design thp_top
 read_constraints $::env(FLOW_SDC)
-source $platform/setRC.tcl
+apply_wire_rc
 
 # OUTLINE
 # Heights and partition origins stand on the 15.12 um grid (four rows and

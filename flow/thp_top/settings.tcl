@@ -1,5 +1,5 @@
 # PLACED PARTITION
-set partition_views [file normalize [file join $build .. thp_partition views]]
+set partition_views $::env(FLOW_PARTITION_VIEWS)
 set partition_master thp_partition
 set macro_lefs [list $partition_views/thp_partition.lef]
 set macro_libs [dict create \
@@ -25,3 +25,16 @@ set scan_strips columns
 set place_density 0.60
 set min_routing_layer Metal2
 set max_routing_layer Metal5
+
+# GLOBAL ROUTING
+# The east column carries the line buses of all four partitions. Metal5
+# has already lost its reserved tracks and the strap tracks from its grid.
+set grt_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+
+# CLOCK TREE
+# The top's registers spread over 4 mm of columns and strip. In a trial on
+# the placed partition abstract, sg13g2_buf_8 every 75 um gave an insertion
+# delay of 5.2 ns and sg13g2_buf_16 every 250 um gave 4.1 ns.
+set cts_tree_buffer sg13g2_buf_16
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_buffer_distance 250

@@ -1,0 +1,135 @@
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/common/corners.tcl
+source $flow_dir/common/reports.tcl
+
+open_routed_stage 6_3_route.odb
+set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
+set block [ord::get_db_block]
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+file mkdir $build/eco
+
+# Trunk cells stay where they are, and no repair touches their nets.
+foreach net [trunk_nets] {
+  foreach iterm [$net getITerms] {
+    [$iterm getInst] setPlacementStatus FIRM
+  }
+}
+
+# ROUNDS
+# A round reads the extracted parasitics of the routed database, repairs,
+# legalises the changed cells and routes their nets again. Nets that a
+# repair creates have no parasitics until the next extraction, so their
+# buffers can fall short, and a second round works on them routed.
+set database $build/6_3_route.odb
+for {set round 1} {$round <= 2} {incr round} {
+  extract_corner_parasitics $database $build/eco/round$round
+  report_corner_slacks $build/reports/eco_round${round}_slack.txt
+  set setup_slack [sta::worst_slack -max -corner slow]
+  set hold_slack [sta::worst_slack -min -corner fast]
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  utl::info FLW 52 [format "round %d: setup %.3f ns, hold %.3f ns, %d slew or capacitance violations" \
+    $round $setup_slack $hold_slack $electrical]
+  if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
+    break
+  }
+
+  # CELLS BEFORE THE REPAIR
+  remove_fillers
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+  }
+  set net_pins [dict create]
+  foreach net [$block getNets] {
+    dict set net_pins [$net getName] [llength [$net getITerms]]
+  }
+
+  # REPAIR
+  global_route -start_incremental
+  repair_design -slew_margin 10
+  repair_timing -setup -setup_margin 0.02 -verbose
+  repair_timing -hold -hold_margin 0.03 -verbose
+
+  # LEGALISATION OF THE CHANGED CELLS
+  # Cells that the repair left alone are locked, so only new and resized
+  # cells move.
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+    } else {
+      lappend changed $inst
+    }
+  }
+  apply_rule_padding
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+      $inst setPlacementStatus [lindex [dict get $before $name] 1]
+    }
+  }
+
+  # WIRES OF THE CHANGED NETS
+  # A net whose pins changed or moved loses its wires and is routed again.
+  set touched [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && (![dict exists $net_pins $name] || [dict get $net_pins $name] != [llength [$net getITerms]])} {
+      dict set touched $name $net
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  utl::info FLW 50 "round $round changed [llength $changed] cells and routes [dict size $touched] nets again"
+
+  # ROUTING
+  filler_placement $fill_cells
+  global_connect
+  cover_reserved_tracks
+  route_detail eco_drc
+  repair_routed_antennas $fill_cells eco_drc
+  uncover_reserved_tracks
+  set database $build/eco/round$round.odb
+  write_db $database
+}
+
+# CHECKS
+check_antennas -report_file $build/reports/eco_antennas.txt
+set placement_legal [expr {![catch {check_placement -verbose} placement_message]}]
+if {!$placement_legal} {
+  utl::warn FLW 51 "placement after the repair: $placement_message"
+}
+check_supplies {VDD VSS}
+
+# REPORTS
+# The last round's parasitics, or the first extraction when no repair was
+# needed.
+if {$round > 2} {
+  extract_corner_parasitics $database $build/eco/final
+}
+report_corner_slacks $build/reports/eco_slack.txt
+report_clock_tree $build/reports/eco_clock.txt
+sta::redirect_file_begin $build/reports/eco_timing.txt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3
+report_checks -path_delay min -group_path_count 10 -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+sta::redirect_file_end
+
+set routed_stage 6_4_eco
+set routed_name eco
+write_db $build/$routed_stage.unchecked.odb
+source $flow_dir/common/route_checks.tcl
