@@ -6,7 +6,9 @@ LEVELS      := thp_partition thp_top
 SIGNOFF_J   ?= 8
 export TMPDIR := /tmp
 
-.PHONY: all test ci early floorplan-check flow-checks-test place signoff model-test clean
+.PHONY: all test ci early floorplan-check flow-checks-test place signoff model-test clean \
+  four-state scan-shift-thp_partition scan-shift-thp_top scan-shift-test rule-reports-test \
+  flat-timing clock-tree flat-timing-test utilisation
 
 all: place
 
@@ -15,7 +17,7 @@ include flow/flow.mk
 # FUNCTION CHECKS (CI)
 test: model-test
 	@for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_J) --only lock,design,bench,mutants \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_J) --only lock,design,bench,mutants,coverage \
 	    --out build/signoff-test/$$level || exit 1; \
 	done
 
@@ -27,7 +29,7 @@ early: place-thp_partition synth-thp_top
 	signoff run signoff/thp_partition.toml -j $(SIGNOFF_J) --early build/thp_partition/5_place.odb \
 	  --out build/signoff-early/thp_partition
 	signoff run signoff/thp_top.toml -j $(SIGNOFF_J) --early build/thp_top/1_synth.v \
-	  --out build/signoff-early/thp_top
+	  -D partition_views=$(PARTITION_VIEW_DIR) --out build/signoff-early/thp_top
 
 # FLOORPLAN AND SCAN TARGETS ON THE PLACED DATABASES
 floorplan-check-%: place-%
@@ -42,14 +44,72 @@ floorplan-check: floorplan-check-thp_partition floorplan-check-test-thp_partitio
 flow-checks-test: grid-thp_partition
 	tests/flow_checks_bad_inputs.sh
 
-ci: test place-thp_partition early floorplan-check flow-checks-test
+# CI has no routed partition, so the top reads the placed abstract.
+ci: test four-state place-thp_partition floorplan-check flow-checks-test
+	$(MAKE) early PARTITION_VIEW_DIR=abstract
 
 place: place-thp_partition place-thp_top
 
+# PROJECT CHECKS
+# Four-state reset check on the RTL (Icarus).
+four-state:
+	scripts/four_state/run.sh
+	tests/four_state_bad_inputs.sh
+
+# Scan shift through every chain of the final netlists (Verilator).
+scan-shift-thp_partition: finish-thp_partition
+	scripts/scan_shift/run.sh thp_partition
+
+scan-shift-thp_top: finish-thp_top finish-thp_partition
+	scripts/scan_shift/run.sh thp_top
+
+scan-shift-test: finish-thp_top finish-thp_partition
+	tests/scan_shift_bad_inputs.sh
+
+# Trunk layers, reserved tracks and padding on the final databases.
+rule-reports-%: finish-%
+	CHECK_LEVEL=$* openroad -threads 1 -no_init -no_splash -exit scripts/rule_reports.tcl
+
+rule-reports-test: finish-thp_partition
+	tests/rule_reports_bad_inputs.sh
+
+# Flat timing, clock insertion and skew over all levels (OpenSTA), and the
+# partition's standard-cell utilisation.
+flat-timing: finish-thp_partition finish-thp_top
+	scripts/flat_timing.sh
+
+clock-tree: finish-thp_partition finish-thp_top
+	scripts/clock_tree.sh
+
+flat-timing-test: finish-thp_partition finish-thp_top
+	tests/flat_timing_bad_inputs.sh
+
+utilisation: finish-thp_partition
+	set -o pipefail; openroad -threads 1 -no_init -no_splash -exit scripts/utilisation.tcl \
+	  | tee build/thp_partition/reports/utilisation.txt
+
+# Sign-off's IR drop feeds each level where the chip's TopMetal2 straps
+# cross its TopMetal1 pins. Sign-off holds the committed list equal to this.
+ir-sources-%: finish-%
+	CHECK_LEVEL=$* openroad -threads 1 -no_init -no_splash -exit scripts/ir_sources.tcl
+
+PROJECT_CHECKS := four-state scan-shift-thp_partition scan-shift-thp_top scan-shift-test \
+  rule-reports-thp_partition rule-reports-thp_top rule-reports-test \
+  flat-timing clock-tree flat-timing-test utilisation
+
 # FULL SIGN-OFF, PARTITION FIRST
-signoff: place floorplan-check-thp_top floorplan-check-test-thp_top floorplan-check
+# Every level from a clean checkout to GDS, the project's own checks, then
+# the command at each level. A failing project check stops nothing else:
+# each one's verdict is in the log and in build/project_checks.txt.
+signoff: gds-thp_partition views-thp_partition gds-thp_top ir-sources-thp_partition ir-sources-thp_top
+	@rm -f build/project_checks.txt
+	@for check in $(PROJECT_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check; then result=PASS; else result=FAIL; fi; \
+	  echo "$$result $$check" | tee -a build/project_checks.txt; \
+	done
 	signoff run signoff/thp_partition.toml -j $(SIGNOFF_J)
 	signoff run signoff/thp_top.toml -j $(SIGNOFF_J)
+	@! grep -q '^FAIL' build/project_checks.txt
 
 clean:
 	rm -rf build/*

@@ -31,11 +31,20 @@ foreach inst [$block getInsts] {
 # too, so leaf clusters take at most 8 sinks. Buffers and their spacing are
 # the level's. The trunk rule goes on after the repairs, which can stop on a
 # net that carries one (ODB-0445).
+# A level may hold clock pins of its hardened blocks off the tree while it
+# is built and join them afterwards, in its own clock_tree.tcl.
+if {[file exists $flow_dir/$level/clock_tree.tcl]} {
+  source $flow_dir/$level/clock_tree.tcl
+  hold_block_clock_pins
+}
 clock_tree_synthesis -root_buf sg13g2_buf_16 -tree_buf $cts_tree_buffer \
   -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers $cts_buffer_distance -apply_ndr none -repair_clock_nets
 report_cts -out_file $build/reports/cts_builder.txt
+if {[file exists $flow_dir/$level/clock_tree.tcl]} {
+  join_block_clock_pins
+}
 
 # SRAMS ON THE REGISTER TREE
 # Each SRAM clock pin gets a leaf buffer of its own beside the pin, fed from
@@ -124,6 +133,68 @@ foreach iterm $sram_clock_pins {
   incr index
 }
 close $report
+global_connect
+
+# LONG LEAF NETS
+# A leaf net of a gated tree took registers on both sides of the gain SRAM,
+# over 300 x 490 um, and its clock pins saw 283 ps of slew at the typical
+# corner. A leaf net whose registers span more than 100 um is split along
+# its longer side, and the far half gets a second buffer of the same kind
+# from the same parent net.
+set split_limit [um 100]
+set split_report [open $build/reports/split_clock_nets.txt w]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+      lassign [$iterm getAvgXY] - x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  if {[llength $sinks] < 2} {
+    continue
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {max($width, $height) <= $split_limit} {
+    continue
+  }
+  set parent [[[$driver getInst] findITerm A] getNet]
+  if {[llength [$parent getITerms]] >= 8} {
+    puts $split_report "[$net getName] spans [ord::dbu_to_microns [expr {max($width, $height)}]] um, parent full"
+    continue
+  }
+  set axis [expr {$width > $height ? 1 : 2}]
+  set sinks [lsort -integer -index $axis $sinks]
+  set far [lrange $sinks [expr {[llength $sinks] / 2}] end]
+  set buffer [odb::dbInst_create $block [[$driver getInst] getMaster] [[$driver getInst] getName]_split]
+  set far_net [odb::dbNet_create $block [$net getName]_split]
+  $far_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm X] connect $far_net
+  set sum_x 0
+  set sum_y 0
+  foreach sink $far {
+    [lindex $sink 0] disconnect
+    [lindex $sink 0] connect $far_net
+    set sum_x [expr {$sum_x + [lindex $sink 1]}]
+    set sum_y [expr {$sum_y + [lindex $sink 2]}]
+  }
+  $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $buffer setPlacementStatus PLACED
+  puts $split_report [format "%s spans %.1f um, %d of %d registers to %s" [$net getName] \
+    [ord::dbu_to_microns [expr {max($width, $height)}]] [llength $far] [llength $sinks] [$buffer getName]]
+}
+close $split_report
 global_connect
 
 # TIMING AFTER THE TREE

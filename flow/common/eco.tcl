@@ -45,7 +45,22 @@ for {set round 1} {$round <= 2} {incr round} {
   }
 
   # REPAIR
+  # repair_design leaves nets that an SRAM drives, so an SRAM output over its
+  # capacitance limit gets a buffer beside the pin first.
   global_route -start_incremental
+  utl::redirectStringBegin
+  report_check_types -max_capacitance -violators
+  set violators [utl::redirectStringEnd]
+  set index 0
+  foreach {- pin} [regexp -all -inline -line {^(\S+/A_DOUT\[[0-9]+\])\s} $violators] {
+    lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] - x y
+    set loads [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == input"]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+      -buffer_name sram_output_buffer_${round}_$index -net_name sram_output_${round}_$index \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    utl::info FLW 53 "buffer on $pin"
+    incr index
+  }
   repair_design -slew_margin 10
   repair_timing -setup -setup_margin 0.02 -verbose
   repair_timing -hold -hold_margin 0.03 -verbose
