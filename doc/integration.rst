@@ -92,11 +92,15 @@ VDD inside the block. The supply pins are the block's TopMetal1 straps, which
 run north to south over the full height. The chip's TopMetal2 straps, which run
 east to west, should cross them with TopVia2 at every crossing:
 
-* one VDD and VSS pair over the middle of each partition (y = 3,931.2,
-  2,812.32, 1,693.44 and 574.56 um from the block's origin), where the
-  datapath draws most of the current;
-* one pair over the north strip (y = 4,551.12 um);
+* one VDD and VSS pair over the middle of each partition (y = 3,507.84,
+  2,509.92, 1,512.0 and 514.08 um from the block's origin, a pitch of
+  997.92 um), where the datapath draws most of the current;
+* one pair over the middle of the north strip (y = 4,067.28 um);
 * further pairs at an even pitch as the chip's grid needs.
+
+The block's IR drop is signed off with feed points at exactly these five
+heights on every TopMetal1 strap, and the partition's with one height at its
+middle.
 
 TopMetal2 lines wider than 5 um that run side by side for more than 50 um need
 5 um of spacing (the kit's TM2.bR), including power straps and rings.

@@ -597,6 +597,18 @@ of the flops, which costs the SRAM read path its margin. The SRAM clock pins
 are therefore taken off the clock net while the tree is built. Each then gets
 a buffer of its own beside its pin, driven from the net that feeds the nearest
 leaf buffer of the ungated tree, so the SRAM is clocked at the flops' depth.
+After the tree is built, a leaf net whose registers span more than 100 um is
+split in two.
+
+At the top the tree builder balances the partitions' clock pins against the
+top's registers with delay chains near the root, which in the first trial
+made the registers beside the root 1.4 ns later than the rest. The top
+therefore builds its registers' tree with the partitions' clock pins held
+off, and then gives each partition a path of its own from the clock port (a
+buffer near the port and one beside the partition's pin, padded to the latest
+of the four). Delay cells at the root of the registers' tree then bring the
+middle of the partitions' own trees, taken from the clock tree arcs of their
+slow timing view, to the middle of the top's registers.
 
 The crossings are the commit handshake (data held, request synchronized), the
 snapshot handshake from ``clk`` to ``hclk`` (power result, counters and the

@@ -4,15 +4,12 @@
 # made the registers beside the root 1.4 ns later than the rest (skew
 # 1.6 ns among the top's registers, insertion delay 5.9 ns). The partitions'
 # clock pins are therefore held off the tree while the registers' tree is
-# built, and joined afterwards in three steps:
-# - leaf nets that arrive early get delay cells ahead of their driver, so the
-#   top's registers lie within a window of about 0.4 ns;
+# built, and joined afterwards in two steps:
 # - each partition gets a path of its own from the clock port, a buffer near
 #   the port and one beside its pin, padded to the latest of the four;
 # - delay cells at the root of the registers' tree, or on the partitions'
 #   paths, bring the middle of the partitions' own trees (from their timing
 #   view) to the middle of the top's registers.
-set clock_window 0.40
 set clock_step_master sg13g2_buf_2
 set clock_step 0.12
 
@@ -108,38 +105,6 @@ proc join_block_clock_pins {} {
   read_constraints $::env(FLOW_SDC)
   set report [open $build/reports/partition_clocks.txt w]
 
-  # REGISTER WINDOW
-  # Each leaf net whose earliest register arrives before the window gets
-  # delay cells for the difference, in up to three passes.
-  # The window is fixed by the first pass, and no leaf is raised past its
-  # end, because delay cells also slow their siblings on the parent net.
-  for {set pass 1} {$pass <= 3} {incr pass} {
-    set leaves [leaf_arrivals]
-    if {$pass == 1} {
-      set ceiling 0.0
-      dict for {name arrivals} $leaves {
-        set ceiling [expr {max($ceiling, [tcl::mathfunc::max {*}$arrivals])}]
-      }
-      set floor [expr {$ceiling - $clock_window}]
-    }
-    set raised 0
-    dict for {name arrivals} $leaves {
-      set earliest [tcl::mathfunc::min {*}$arrivals]
-      set room [expr {$ceiling - 0.05 - [tcl::mathfunc::max {*}$arrivals]}]
-      set cells [expr {min(int(round(($floor - $earliest) / $clock_step)), int(floor($room / $clock_step)))}]
-      if {$cells < 1} {
-        continue
-      }
-      set driver [[[$block findNet $name] getFirstOutput] getInst]
-      insert_clock_delay $driver [clock_input $driver] [expr {min($cells, 6)}] \
-        window_delay_${pass}_$raised
-      incr raised
-    }
-    puts $report [format "pass %d: window %.3f to %.3f ns, %d leaf nets raised" $pass $floor $ceiling $raised]
-    if {$raised == 0} {
-      break
-    }
-  }
   set leaves [leaf_arrivals]
   set all [concat {*}[dict values $leaves]]
   set earliest [tcl::mathfunc::min {*}$all]
