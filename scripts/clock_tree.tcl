@@ -209,6 +209,9 @@ if {[catch {
       set pin [sta::find_pin $name]
       if {$pin eq "NULL" || [wire_loads $pin] > 0} {
         incr unannotated
+        if {$unannotated <= 10} {
+          puts "PATH unannotated $name"
+        }
       }
     }
     report [expr {$unannotated == 0 ? "PASS" : "FAIL"}] "unannotated nets" $unannotated 0

@@ -1,4 +1,4 @@
-include = "signoff/thp_top.limits.toml"
+include = ["signoff/thp_top.limits.toml", "signoff/thp_top.sources.toml"]
 design = "designs/thp_top.json"
 
 # The routed partition's views; CI's early check reads the placed abstract
@@ -51,6 +51,61 @@ hold = { scan_enable = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis"
+
+# CROSSINGS
+# The main and fabric clocks are asynchronous. Every crossing is a
+# four-phase handshake whose request and acknowledge pass two-flop
+# synchronizers, with the data held still until the far side has taken it,
+# or a raw reset into its reset synchronizer. The specification lists them
+# (section Clocks, gating and scan), and the interface notes give the races
+# between requests (section Requests that meet).
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_registers.snapshot_acknowledge", "u_ahb_registers.u_clear_requester.request", "u_ahb_registers.u_commit_requester.request", "u_coef_update.commit_acknowledge", "u_status_snapshot.clear_acknowledge", "u_status_snapshot.snapshot_request"]
+reason = "request and acknowledge flags of the commit, snapshot and clear handshakes"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+to = ["u_main_reset_flag.stages", "u_main_reset.stages", "u_fabric_reset.stages"]
+modes = ["func"]
+reason = "raw resets into the reset synchronizers of each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so in shift the raw resets reach the registers directly; they are held inactive while a chain shifts"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_registers.g_stage[*].stage_word", "u_ahb_registers.commit_index"]
+to = ["u_coef_update.capture_set", "u_coef_update.capture_index"]
+reason = "staging words and commit index held by firmware from the commit request until its acknowledge, captured on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_snapshot.snapshot_sums", "u_status_snapshot.snapshot_sequence_count", "u_status_snapshot.snapshot_drop_count", "u_status_snapshot.snapshot_new"]
+to = ["u_ahb_registers.power", "u_ahb_registers.sequence_count", "u_ahb_registers.drop_count", "u_ahb_registers.overrun_flag", "u_ahb_registers.result_valid", "u_ahb_registers.u_overrun_counter.value", "u_ahb_registers.u_power_gate.u_cell.GATE"]
+reason = "snapshot registers held from the snapshot request until its acknowledge, taken on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_registers.clear_select"]
+to = ["u_distributor.u_drop_counter.value", "u_distributor.u_sequence_counter.value"]
+reason = "counter clear select held from the clear request until its acknowledge, applied on the synchronized request"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "HTRANS[0] tells a sequential beat from a non-sequential one, which this single-beat slave treats alike; HTRANS[1] alone marks a transfer"
+
+# IR DROP
+# The feed points, where the chip's TopMetal2 straps cross the TopMetal1
+# pins, are generated from the final database by scripts/ir_sources.tcl.
+[[rebuilt]]
+committed = "signoff/thp_top.sources.toml"
+built = "build/thp_top/thp_top.sources.toml"
 
 [power]
 workload = "test=workload"

@@ -5,6 +5,19 @@ source $flow_dir/common/reports.tcl
 open_routed_stage 6_4_eco.odb
 set block [ord::get_db_block]
 
+# NAMES
+# Instances and nets share one name space in a Verilog module, and the
+# top's clock delay cells were given the names of their output nets. Such a
+# net takes the suffix _net.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+utl::info FLW 70 "$renamed nets renamed apart from instances"
+
 # FINAL DATABASE
 global_connect
 check_placement -verbose

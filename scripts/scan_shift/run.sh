@@ -63,9 +63,19 @@ cat "$work/trace.log"
 [[ -f $work/scan_shift_tb.sv ]] || fail "no testbench written, see $work/trace.log"
 
 # SIMULATION
+# Verilator refuses an instance that has the name of a net, as the top's
+# clock delay cells have, so the simulation reads copies in which such
+# instances are renamed.
+copies=()
+mkdir -p "$work/netlists"
+for file in "${netlists[@]}"; do
+  copy=$work/netlists/$(basename "$(dirname "$file")")_$(basename "$file")
+  python3 "$root/scripts/scan_shift/unclash.py" "$file" "$copy" || fail "could not copy $file"
+  copies+=("$copy")
+done
 sources=(
   "$work/scan_shift_tb.sv"
-  "${netlists[@]}"
+  "${copies[@]}"
   "$work/sg13g2_stdcell.v"
   "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
