@@ -3,7 +3,10 @@ Runs
 
 One row per run that decided something. Timing is at the slow corner
 (1.08 V, 125 C) with 5% derates on cells and nets and the SDC's uncertainty;
-before the clock tree it uses ideal clocks and placement parasitics. Area is
+before the clock tree it uses ideal clocks and placement parasitics, from
+the partition timing closure on with 1.12 times the nominal wire RC, and at
+sign-off with extracted maximum RC. Hold is at the fast corner once a clock
+tree exists. Area is
 the placed standard-cell area without fill, decap or taps. Overflow is global
 routing overflow where a trial was run. DRC is not run before routing.
 
@@ -65,3 +68,48 @@ routing overflow where a trial was run. DRC is not run before routing.
      - 0
      - 0
      - 382,960
+   * - Partition: RC scaling alone (global-route trial)
+     - thp_partition
+     - global route
+     - -0.082
+     - 
+     - +0.047
+     - 0
+     - not run
+     - 
+   * - Partition: keep-outs in both west strips (trial)
+     - thp_partition
+     - clock tree
+     - -0.803
+     - 
+     - 
+     - not run
+     - not run
+     - 
+   * - Partition: north strip keep-out (trial)
+     - thp_partition
+     - global route
+     - +0.005
+     - 
+     - +0.042
+     - 0
+     - not run
+     - 385,809
+   * - Partition timing closure through routing (final run)
+     - thp_partition
+     - sign-off (PASS)
+     - +0.228
+     - 0
+     - +0.013
+     - 0
+     - 0
+     - 381,605
+   * - Top level through routing and sign-off, first pass
+     - thp_top
+     - sign-off (FAIL)
+     - -0.102
+     - -0.102
+     - -0.017
+     - 0
+     - 0
+     - 422,997
