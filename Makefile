@@ -8,11 +8,12 @@ export TMPDIR := /tmp
 
 .PHONY: all test ci early floorplan-check flow-checks-test place signoff model-test clean \
   four-state scan-shift-thp_partition scan-shift-thp_top scan-shift-test rule-reports-test \
-  flat-timing clock-tree flat-timing-test utilisation
+  flat-timing clock-tree flat-timing-test utilisation utilisation-test cell-counts-test
 
 all: place
 
 include flow/flow.mk
+include flow/handoff.mk
 
 # FUNCTION CHECKS (CI)
 test: model-test
@@ -67,26 +68,43 @@ scan-shift-test: finish-thp_top finish-thp_partition
 	tests/scan_shift_bad_inputs.sh
 
 # Trunk layers, reserved tracks and padding on the final databases.
-rule-reports-%: finish-%
-	CHECK_LEVEL=$* openroad -threads 1 -no_init -no_splash -exit scripts/rule_reports.tcl
+# TopMetal2 is measured on the streamed layout, whatever the trunk result.
+rule-reports-%: finish-% gds-%
+	CHECK_LEVEL=$* openroad -threads 1 -no_init -no_splash -exit scripts/rule_reports.tcl; status=$$?; \
+	CHECK_LEVEL=$* CHECK_LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map klayout -b -r scripts/topmetal2.py || status=1; \
+	exit $$status
 
-rule-reports-test: finish-thp_partition
+rule-reports-test: finish-thp_partition gds-thp_partition
 	tests/rule_reports_bad_inputs.sh
+	tests/topmetal2_bad_inputs.sh
 
-# Flat timing, clock insertion and skew over all levels (OpenSTA), and the
-# partition's standard-cell utilisation.
-flat-timing: finish-thp_partition finish-thp_top
+# Flat timing, clock insertion, skew and clock slew over all levels
+# (OpenSTA), on the netlists and parasitics of the last sign-off run of each
+# level, and the partition's standard-cell utilisation.
+flat-timing:
 	scripts/flat_timing.sh
 
-clock-tree: finish-thp_partition finish-thp_top
+clock-tree:
 	scripts/clock_tree.sh
 
-flat-timing-test: finish-thp_partition finish-thp_top
+flat-timing-test:
 	tests/flat_timing_bad_inputs.sh
 
 utilisation: finish-thp_partition
 	set -o pipefail; openroad -threads 1 -no_init -no_splash -exit scripts/utilisation.tcl \
 	  | tee build/thp_partition/reports/utilisation.txt
+
+utilisation-test: finish-thp_partition
+	tests/utilisation_bad_inputs.sh
+
+# Cells by unit and by origin (repairs, ties, clock tree, diodes) at
+# synthesis, placement and routing.
+cell-counts-%: finish-%
+	set -o pipefail; CHECK_LEVEL=$* openroad -threads 1 -no_init -no_splash -exit scripts/cell_counts.tcl \
+	  | tee build/$*/reports/cell_counts.txt
+
+cell-counts-test: finish-thp_partition
+	tests/cell_counts_bad_inputs.sh
 
 # Sign-off's IR drop feeds each level where the chip's TopMetal2 straps
 # cross its TopMetal1 pins. Sign-off holds the committed list equal to this.
@@ -95,20 +113,24 @@ ir-sources-%: finish-%
 
 PROJECT_CHECKS := four-state scan-shift-thp_partition scan-shift-thp_top scan-shift-test \
   rule-reports-thp_partition rule-reports-thp_top rule-reports-test \
-  flat-timing clock-tree flat-timing-test utilisation
+  flat-timing clock-tree flat-timing-test utilisation utilisation-test \
+  cell-counts-thp_partition cell-counts-thp_top cell-counts-test
 
 # FULL SIGN-OFF, PARTITION FIRST
-# Every level from a clean checkout to GDS, the project's own checks, then
-# the command at each level. A failing project check stops nothing else:
-# each one's verdict is in the log and in build/project_checks.txt.
+# Every level from a clean checkout to GDS, the command at each level, then
+# the project's own checks, some of which read the command's runs. A failing
+# check stops nothing else: each verdict is in the log and in
+# build/project_checks.txt.
 signoff: gds-thp_partition views-thp_partition gds-thp_top ir-sources-thp_partition ir-sources-thp_top
 	@rm -f build/project_checks.txt
+	@for level in $(LEVELS); do \
+	  if signoff run signoff/$$level.toml -j $(SIGNOFF_J); then result=PASS; else result=FAIL; fi; \
+	  echo "$$result signoff-$$level" | tee -a build/project_checks.txt; \
+	done
 	@for check in $(PROJECT_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check; then result=PASS; else result=FAIL; fi; \
 	  echo "$$result $$check" | tee -a build/project_checks.txt; \
 	done
-	signoff run signoff/thp_partition.toml -j $(SIGNOFF_J)
-	signoff run signoff/thp_top.toml -j $(SIGNOFF_J)
 	@! grep -q '^FAIL' build/project_checks.txt
 
 clean:

@@ -7,7 +7,9 @@ area and pin counts against the floorplan, timing budgets across boundaries and
 corners, the clock and power plans, and the design's hazards. Each fault below
 was shown with a failing case, and the plan was then fixed. Cases 1 to 14 come
 from the first pass. Cases a to e were found later against the fixed plan, and
-each of them held.
+each of them held. Cases f to l come from a review of the top's designed clock
+structure (section Clocks, gating and scan of the plan), which replaced the
+stock tree after the first routed pass.
 
 .. list-table::
    :header-rows: 1
@@ -177,3 +179,68 @@ each of them held.
        zero) and a drop rule defined by arrival less than four cycles after
        the partition's last accepted tone.
      - gaps, malformed
+   * - f
+     - Slow skew keeps only 0.08 ns. A partition's registers span 0.4 ns,
+       and the balance leaves each group's middle within half a delay cell
+       (0.06 ns) of the target, so two partitions can span 0.52 ns. The
+       balance uses placement parasitics, and a shift of 0.08 ns on one
+       branch after routing breaks 0.6 ns.
+     - medium
+     - The flat skew is measured again at every corner on the routed
+       design by the clock-tree script, which fails above 0.6 ns. A second,
+       smaller delay cell for a finer step was not added, since the
+       step's error showed as 0.05 ns in the trials.
+     - ``make clock-tree``, top clock group report
+   * - g
+     - Nothing controls the fast-corner skew. If cell delays fall to half at
+       the fast corner while wires keep 70%, a group near the port padded
+       with 2.2 ns of delay cells arrives 0.62 ns before the partitions'
+       latest registers.
+     - medium
+     - The clock group report gives every group's window at the fast
+       corner beside the slow one in the same run, and the clock-tree
+       script measures slow, typical and fast. The first trial gave
+       0.18 ns at the fast corner.
+     - ``make clock-tree``, top clock group report
+   * - h
+     - Where a gate's delay goes was undefined. Padding the gate's own tap
+       to the target and then its groups again adds the delay twice.
+     - medium
+     - The gate's clock pin is not a group. Only the taps behind the gate's
+       output buffer are padded, each for its own registers. Plan text
+       fixed.
+     - top clock group report
+   * - i
+     - The trunk rule covers the nets inside delay chains and from a tap to
+       the leaf trees. Their pins lie a cell apart on Metal1, and one
+       Metal2 jog between them fails the rule report.
+     - medium
+     - Trunk nets are found by tracing what they drive, and only a via
+       stack over one pin within reach counts as pin access. The router
+       keeps these nets on Metal4 and Metal5 by the clock layer range.
+       Any shape left below Metal4 is counted.
+     - rule reports at both levels
+   * - j
+     - The channel crossing is at least 1,617.6 um (0.28 pF at 0.175
+       pF/mm, 0.31 pF between the column centres), with no repeater
+       between the column buffers.
+     - medium
+     - The west buffer drives and the east one receives. The tree
+       builder's clock-net repair adds a repeater where the net passes its
+       length limit, and in the trial it placed one at the channel's east
+       mouth. The clock pins downstream are held to 150 ps of slew.
+     - clock-pin slew in the clock-tree script and sign-off
+   * - k
+     - The net from a partition's pin buffer to its ``clk`` pin is trunk,
+       and the pin is on Metal3.
+     - low
+     - The landing on the pin is pin access (one pin, a via stack to
+       Metal4 within reach). The 20 um from the buffer run on Metal4 and
+       Metal5.
+     - top rule report
+   * - l
+     - The plan named setup at the slow corner only, while sign-off checks
+       setup at slow and fast, and the fast balance can shift.
+     - low
+     - Plan text fixed: setup and hold at slow and fast.
+     - sign-off slack, ``make flat-timing``

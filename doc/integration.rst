@@ -66,6 +66,13 @@ distributor and the merge. Exact positions and layers are in the LEF.
      - ``test_mode``, ``scan_enable``, ``scan_in[0]`` to ``[19]``,
        ``scan_out[0]`` to ``[19]``
 
+The tables below give every signal pin in its order along each edge, with its
+layer and the offset of its centre from the block's origin.
+``make pin-order-table`` writes them from the hand-off's pin order file, which
+is taken from the final database.
+
+.. include:: pin_order.inc
+
 The port budgets assume an ``sg13g2_buf_4`` driver and 20 fF of load at each
 pin. Inputs on the west edge may arrive up to 3.8 ns after ``clk``, outputs on
 the east edge are needed 3.4 ns before the next edge, and the AHB-Lite ports

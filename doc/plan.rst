@@ -582,15 +582,15 @@ Clocks, gating and scan
      - 40 ns
      - setup uncertainty 0.3 ns, hold 50 ps
 
-Setup is checked at the slow corner (1.08 V, 125 C) and hold at the slow and
-fast corners, with 5% OCV. ``clk`` enters on the west edge next to the
-distributor, at mid-height of the partition stack. Its trunk runs along the
-west column to each partition's ``clk`` pin on the partition's west edge. The
-partition tree takes about 2 ns and the top trunk about 1.5 ns, which leaves
-1.6 ns of the 5.1 ns. The top balances the shorter trunks to the two middle
-partitions against the outer ones. Main-clock trunks, from the root to the last
-buffer before the flops, use Metal4 and Metal5 only. ``hclk`` serves the north
-strip alone.
+Setup and hold are checked at the slow (1.08 V, 125 C) and fast corners,
+with 5% OCV. ``clk`` enters on the west edge next to the
+distributor, at mid-height of the partition stack, and each partition's
+``clk`` pin is on its west edge. The partition's own tree takes 2.0 to 2.4 ns
+at the slow corner, so the top's registers are clocked at about
+1.1 + 2.2 = 3.3 ns, the middle of the partitions' registers behind a path of
+about 1.1 ns to the farthest pin. That leaves 1.6 ns of the 5.1 ns limit.
+Main-clock trunks, from the root to the last buffer before the flops, use
+Metal4 and Metal5 only. ``hclk`` serves the north strip alone.
 
 The tree builder would give the SRAMs a tree of their own, clocked well ahead
 of the flops, which costs the SRAM read path its margin. The SRAM clock pins
@@ -600,15 +600,44 @@ leaf buffer of the ungated tree, so the SRAM is clocked at the flops' depth.
 After the tree is built, a leaf net whose registers span more than 100 um is
 split in two.
 
-At the top the tree builder balances the partitions' clock pins against the
-top's registers with delay chains near the root, which in the first trial
-made the registers beside the root 1.4 ns later than the rest. The top
-therefore builds its registers' tree with the partitions' clock pins held
-off, and then gives each partition a path of its own from the clock port (a
-buffer near the port and one beside the partition's pin, padded to the latest
-of the four). Delay cells at the root of the registers' tree then bring the
-middle of the partitions' own trees, taken from the clock tree arcs of their
-slow timing view, to the middle of the top's registers.
+The top's registers lie in the west and east columns and the north strip,
+around the partitions. The stock tree builder, given the whole top, split
+that area in halves, put its branch buffers over the partitions, and
+legalising moved them back to the columns, so the first routed tree crossed
+the die up to five times (flat skew 1.99 ns at the slow corner). The top's
+main clock is therefore built by its own script, from objects found by query:
+
+* a root buffer (``sg13g2_buf_16``) beside the clock port drives two trunks of
+  ``sg13g2_buf_16`` at 400 um steps along the west column, one for the
+  partitions and one, behind a register root, for the top's registers;
+* the registers' west trunk has a branch along the north strip, and feeds a
+  trunk along the east column through the channel nearest the port, where a
+  buffer in the west column drives the channel wire and one in the east
+  column receives it (the tree builder's clock-net repair adds a repeater
+  where the wire passes its length limit);
+* each group of the top's registers, at most 160 clock pins within 320 um
+  along a column or the strip, has a tap buffer at its centre, fed from the
+  nearest trunk buffer;
+* a clock gate has a tap of its own and one strong buffer on its output,
+  which drives a tap for each group of its registers, grouped alike. The
+  gate's clock pin is not a group: only the taps behind it are balanced;
+* each partition's ``clk`` pin has a buffer 20 um west of it, fed from the
+  nearest buffer of the partitions' trunk;
+* the tree builder then builds leaf trees below the taps, and is given only
+  the tap nets and the ``hclk`` nets, so it leaves the trunk alone;
+* delay cells (``sg13g2_buf_2``, about 0.12 ns each at the slow corner) go
+  ahead of each tap and each partition's pin buffer, until the middle latency
+  of every group at the slow corner equals the latest group's, to within
+  half a cell. A partition's group runs from its pin arrival plus the earliest
+  to its pin arrival plus the latest clock-tree arc of its slow timing view.
+  Delay that every register group needs goes ahead of the register root
+  instead, where the paths between the top's registers share it.
+
+The balance is made at the slow corner. At the fast corner the delay cells,
+the trunk and the partitions' trees all shrink, but by different factors, so
+the fast skew is measured and not set. The flat skew over both levels is
+measured at the slow, typical and fast corners by the clock-tree script, on
+sign-off's parasitics.
 
 The crossings are the commit handshake (data held, request synchronized), the
 snapshot handshake from ``clk`` to ``hclk`` (power result, counters and the

@@ -43,12 +43,13 @@ set core_margin 10.0
 set sram_halo 20.0
 set macro_gap_sites 10
 set channel_limit 60.0
-set utilisation_target 53.0
-# The outline can only grow in 15.12 um steps of height with the width held
-# at 1.6:1, and one step moves the partition's utilisation by about 2.7
-# points, so the nearest outline on that grid lies within 1.4 points of the
-# target. The band is the smallest that such an outline can always meet.
-set utilisation_tolerance 1.5
+# The specification's 53% holds for the routed cells. From placement to
+# the routed database the partition's cell area grew by a factor of 1.125
+# (the clock tree, hold buffers and repairs on the 53% outline), so the
+# placed design is held to 53 / 1.125 = 47.1%. One 15.12 um step of height
+# moves that figure by 1.6 points, which is the band.
+set utilisation_target 47.1
+set utilisation_tolerance 1.6
 # Chains of one clock at one level may differ by 1% of the longest chain,
 # which costs under 1% of tester time, and by at least 2 flops, which is
 # what an even split that keeps synchronizer pairs whole can promise.

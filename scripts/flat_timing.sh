@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Usage: scripts/flat_timing.sh
-# FLAT_TOP_BUILD and FLAT_PARTITION_BUILD override the level folders,
+# FLAT_TOP_RUN and FLAT_PARTITION_RUN override the sign-off run folders,
 # FLAT_MODES and FLAT_CORNERS the sessions, FLAT_OUTPUT the report folder and
 # FLAT_JOBS the sessions run at once (at most 4).
 set -uo pipefail
@@ -17,16 +17,21 @@ if (( jobs < 1 || jobs > 4 )); then
   jobs=4
 fi
 
+# The flow's own extraction is not read, so a setting that names its
+# folders stops the run rather than being passed over.
 if [[ $# -gt 0 ]]; then
   echo "FAIL arguments: '$*' (target: none)"
   exit 1
 elif [[ -n ${FLAT_TOP_BUILD:-}${FLAT_PARTITION_BUILD:-} ]]; then
-  inputs_note="inputs named by FLAT_TOP_BUILD and FLAT_PARTITION_BUILD"
+  echo "FAIL settings: FLAT_TOP_BUILD or FLAT_PARTITION_BUILD set (target: FLAT_TOP_RUN and FLAT_PARTITION_RUN)"
+  exit 1
+elif [[ -n ${FLAT_TOP_RUN:-}${FLAT_PARTITION_RUN:-} ]]; then
+  inputs_note="sign-off runs named by FLAT_TOP_RUN and FLAT_PARTITION_RUN"
 else
-  inputs_note="final inputs of both levels"
+  inputs_note="sign-off runs of both levels"
 fi
-export FLAT_TOP_BUILD=${FLAT_TOP_BUILD:-$root/build/thp_top}
-export FLAT_PARTITION_BUILD=${FLAT_PARTITION_BUILD:-$root/build/thp_partition}
+export FLAT_TOP_RUN=${FLAT_TOP_RUN:-$root/build/signoff/thp_top}
+export FLAT_PARTITION_RUN=${FLAT_PARTITION_RUN:-$root/build/signoff/thp_partition}
 export FLAT_OUTPUT=$output
 
 # SESSIONS
@@ -101,9 +106,9 @@ done
 # REPORT
 {
   echo "Flat timing of thp_top with u_partition0 to u_partition3"
-  echo "top: $FLAT_TOP_BUILD"
-  echo "partition: $FLAT_PARTITION_BUILD"
-  echo "$inputs_note"
+  echo "top: $FLAT_TOP_RUN"
+  echo "partition: $FLAT_PARTITION_RUN"
+  echo "$inputs_note: netlists from layout/final.v, parasitics from sign-off's extraction in parasitics/CORNER.spef"
   echo
   printf '%-6s %-6s %10s %12s %10s %12s %15s %14s\n' mode corner "setup WNS" "setup TNS" "hold WNS" "hold TNS" \
     "boundary setup" "boundary hold"

@@ -1,7 +1,7 @@
 # SESSION
 # One mode at one corner. FLAT_MODE is func or shift, FLAT_CORNER slow, typ
-# or fast. FLAT_TOP_BUILD and FLAT_PARTITION_BUILD name the folders that hold
-# each level's 6_final.v and 6_final_CORNER.spef.
+# or fast. FLAT_TOP_RUN and FLAT_PARTITION_RUN name each level's sign-off run
+# folder, which holds layout/final.v and parasitics/CORNER.spef.
 set project [file normalize [file join [file dirname [info script]] ..]]
 
 proc setting {name default} {
@@ -13,8 +13,8 @@ proc setting {name default} {
 
 set mode [setting FLAT_MODE ""]
 set corner [setting FLAT_CORNER ""]
-set top_build [file normalize [setting FLAT_TOP_BUILD $project/build/thp_top]]
-set partition_build [file normalize [setting FLAT_PARTITION_BUILD $project/build/thp_partition]]
+set top_run [file normalize [setting FLAT_TOP_RUN $project/build/signoff/thp_top]]
+set partition_run [file normalize [setting FLAT_PARTITION_RUN $project/build/signoff/thp_partition]]
 set output [file normalize [setting FLAT_OUTPUT $project/build/flat_timing]]
 set platform [setting PLATFORM_DIR [file join [setting FLOW_HOME ""] platforms ihp-sg13g2]]
 set copies {u_partition0 u_partition1 u_partition2 u_partition3}
@@ -122,19 +122,27 @@ if {[catch {
   }
 
   # INPUTS
-  set views [dict get {
+  # Sign-off names each extraction after the standard-cell corner.
+  lassign [dict get {
     slow {slow_1p08V_125C slow_1p08V_125C}
     typ {typ_1p20V_25C typ_1p20V_25C}
     fast {fast_1p32V_m40C fast_1p32V_m55C}
-  } $corner]
-  set stdcell_lib $platform/lib/sg13g2_stdcell_[lindex $views 0].lib
-  set sram_lib $platform/lib/${sram}_[lindex $views 1].lib
-  set top_netlist $top_build/6_final.v
-  set partition_netlist $partition_build/6_final.v
-  set top_spef $top_build/6_final_$corner.spef
-  set partition_spef $partition_build/6_final_$corner.spef
+  } $corner] stdcell_corner sram_corner
+  set stdcell_lib $platform/lib/sg13g2_stdcell_$stdcell_corner.lib
+  set sram_lib $platform/lib/${sram}_$sram_corner.lib
+  set top_netlist $top_run/layout/final.v
+  set partition_netlist $partition_run/layout/final.v
+  set top_spef $top_run/parasitics/$stdcell_corner.spef
+  set partition_spef $partition_run/parasitics/$stdcell_corner.spef
   set sdc $project/constraints/thp_top.sdc
 
+  set missing 0
+  foreach {level path} [list thp_top $top_run thp_partition $partition_run] {
+    if {![file isdirectory $path]} {
+      report FAIL "run $level" "no folder $path" "sign-off run folder"
+      incr missing
+    }
+  }
   set inputs [list \
     "library standard cells" $stdcell_lib \
     "library SRAM" $sram_lib \
@@ -143,7 +151,6 @@ if {[catch {
     "parasitics thp_top" $top_spef \
     "parasitics thp_partition" $partition_spef \
     "constraints" $sdc]
-  set missing 0
   foreach {role path} $inputs {
     if {[file isfile $path] && [file readable $path] && [file size $path] > 0} {
       emit "READ $role: $path ([file size $path] bytes, [clock format [file mtime $path] -format {%Y-%m-%d %H:%M}])"

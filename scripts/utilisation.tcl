@@ -1,8 +1,8 @@
 # DATABASE
 set project [file normalize [file join [file dirname [info script]] ..]]
 set database $project/build/thp_partition/6_final.odb
-if {[info exists ::env(UTILISATION_DATABASE)] && $::env(UTILISATION_DATABASE) ne ""} {
-  set database [file normalize $::env(UTILISATION_DATABASE)]
+if {[info exists ::env(CHECK_DATABASE)] && $::env(CHECK_DATABASE) ne ""} {
+  set database [file normalize $::env(CHECK_DATABASE)]
 }
 set target_pct 53.0
 set grid_step 15.12
@@ -112,6 +112,24 @@ if {[catch {
   value outline_at_53pct_um [format "%.2f x %.2f" $die_width $new_height]
   value outline_at_53pct_aspect [format %.2f [expr {$die_width / $new_height}]]
   value utilisation_at_outline_pct [format %.1f [expr {100.0 * $cell_area / $new_row_area}]]
+
+  # BAND
+  # The outline can only be set to within one step of height, so the rows
+  # may lie up to one step from the area that gives exactly 53%. Beyond that,
+  # one step more or less would not cross 53%. The band is that step's
+  # change in utilisation at 53%, with the same cell area.
+  set exact_row_area [expr {$cell_area / ($target_pct / 100.0)}]
+  set band_low [expr {100.0 * $cell_area / ($exact_row_area + $step_area)}]
+  set band_high [expr {100.0 * $cell_area / ($exact_row_area - $step_area)}]
+  value utilisation_step_more_pct [format %.1f [expr {100.0 * $cell_area / ($row_area + $step_area)}]]
+  value utilisation_step_less_pct [format %.1f [expr {100.0 * $cell_area / ($row_area - $step_area)}]]
+  value band_pct [format "%.2f to %.2f" $band_low $band_high]
+  set status [expr {$utilisation >= $band_low && $utilisation <= $band_high ? "PASS" : "FAIL"}]
+  if {$status eq "FAIL"} {
+    incr failures
+  }
+  puts [format "%s utilisation: %.2f%% (target: %.1f%% within one %.2f um step of height, %.2f%% to %.2f%%)" \
+    $status $utilisation $target_pct $grid_step $band_low $band_high]
 
 } message]} {
   fail session "stopped: [lindex [split $message \n] 0]"

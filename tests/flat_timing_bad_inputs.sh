@@ -1,7 +1,6 @@
 #!/usr/bin/env bash
 # Usage: tests/flat_timing_bad_inputs.sh
-# FLAT_TOP_BUILD, FLAT_PARTITION_BUILD and UTILISATION_DATABASE override the
-# good inputs.
+# FLAT_TOP_RUN and FLAT_PARTITION_RUN override the good sign-off runs.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -10,10 +9,10 @@ damage=$root/tests/cases/flat_timing_damage.sh
 misses=0
 results=()
 
-good_top=${FLAT_TOP_BUILD:-$root/build/thp_top}
-good_partition=${FLAT_PARTITION_BUILD:-$root/build/thp_partition}
-good_database=${UTILISATION_DATABASE:-$root/build/thp_partition/6_final.odb}
-unset FLAT_MODES FLAT_CORNERS CLOCK_TREE_MAX_INSERTION_NS CLOCK_TREE_MAX_SKEW_NS
+good_top=${FLAT_TOP_RUN:-$root/build/signoff/thp_top}
+good_partition=${FLAT_PARTITION_RUN:-$root/build/signoff/thp_partition}
+unset FLAT_MODES FLAT_CORNERS FLAT_JOBS FLAT_TOP_BUILD FLAT_PARTITION_BUILD \
+  CLOCK_TREE_MAX_INSERTION_NS CLOCK_TREE_MAX_SKEW_NS
 
 record() {
   results+=("$(printf '%-6s %-30s %s' "$1" "$2" "$3")")
@@ -22,11 +21,15 @@ record() {
   fi
 }
 
-# Links to every input of both levels, so that a case can replace one.
+# Links to every input of both sign-off runs, so that a case can replace one.
 link_inputs() {
   local folder=$1
-  mkdir -p "$folder/thp_top" "$folder/thp_partition"
-  for file in 6_final.v 6_final_slow.spef 6_final_typ.spef 6_final_fast.spef; do
+  local level file
+  for level in thp_top thp_partition; do
+    mkdir -p "$folder/$level/layout" "$folder/$level/parasitics"
+  done
+  for file in layout/final.v parasitics/slow_1p08V_125C.spef parasitics/typ_1p20V_25C.spef \
+    parasitics/fast_1p32V_m40C.spef; do
     ln -sf "$(readlink -f "$good_top/$file")" "$folder/thp_top/$file"
     ln -sf "$(readlink -f "$good_partition/$file")" "$folder/thp_partition/$file"
   done
@@ -40,16 +43,12 @@ run_script() {
   mkdir -p "$output"
   case $script in
     flat_timing)
-      env FLAT_TOP_BUILD="$inputs/thp_top" FLAT_PARTITION_BUILD="$inputs/thp_partition" FLAT_OUTPUT="$output" \
+      env FLAT_TOP_RUN="$inputs/thp_top" FLAT_PARTITION_RUN="$inputs/thp_partition" FLAT_OUTPUT="$output" \
         FLAT_JOBS=4 "$@" "$root/scripts/flat_timing.sh"
       ;;
     clock_tree)
-      env FLAT_TOP_BUILD="$inputs/thp_top" FLAT_PARTITION_BUILD="$inputs/thp_partition" CLOCK_TREE_OUTPUT="$output" \
-        "$@" "$root/scripts/clock_tree.sh"
-      ;;
-    utilisation)
-      env UTILISATION_DATABASE="$good_database" "$@" \
-        openroad -threads 1 -no_init -no_splash -exit "$root/scripts/utilisation.tcl"
+      env FLAT_TOP_RUN="$inputs/thp_top" FLAT_PARTITION_RUN="$inputs/thp_partition" CLOCK_TREE_OUTPUT="$output" \
+        FLAT_JOBS=4 "$@" "$root/scripts/clock_tree.sh"
       ;;
   esac > "$output/run.log" 2>&1
 }
@@ -57,7 +56,7 @@ run_script() {
 # GOOD INPUTS
 rm -rf "$work"
 link_inputs "$work/good"
-for script in flat_timing clock_tree utilisation; do
+for script in flat_timing clock_tree; do
   run_script $script "$work/good" "$work/good/$script"
   echo $? > "$work/good/$script/status"
 done
@@ -67,6 +66,9 @@ done
 # that matches the expected pattern, and the good inputs give no such line.
 cases=(
   partition_spef_missing
+  top_spef_missing
+  partition_run_missing
+  build_folder_setting
   top_netlist_missing
   partition_unannotated
   top_unannotated
@@ -75,8 +77,7 @@ cases=(
   session_crash
   skew_limit_tight
   insertion_limit_loose
-  utilisation_database_missing
-  utilisation_wrong_level
+  top_clock_slew
 )
 for name in "${cases[@]}"; do
   folder=$work/cases/$name
@@ -122,8 +123,8 @@ done
 
 # RESULT
 {
-  echo "good inputs: top $good_top, partition $good_partition, database $good_database"
-  for script in flat_timing clock_tree utilisation; do
+  echo "good inputs: top $good_top, partition $good_partition"
+  for script in flat_timing clock_tree; do
     echo "good $script: exit status $(cat "$work/good/$script/status")"
   done
   printf '%s\n' "${results[@]}"

@@ -31,20 +31,23 @@ foreach inst [$block getInsts] {
 # too, so leaf clusters take at most 8 sinks. Buffers and their spacing are
 # the level's. The trunk rule goes on after the repairs, which can stop on a
 # net that carries one (ODB-0445).
-# A level may hold clock pins of its hardened blocks off the tree while it
-# is built and join them afterwards, in its own clock_tree.tcl.
+# A level with hardened blocks designs its own trunk in its clock_tree.tcl
+# and hands the leaf nets to the tree builder there.
+proc build_leaf_trees {args} {
+  global cts_tree_buffer cts_buffers cts_buffer_distance
+  clock_tree_synthesis -root_buf sg13g2_buf_16 -tree_buf $cts_tree_buffer \
+    -buf_list $cts_buffers \
+    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+    -distance_between_buffers $cts_buffer_distance -apply_ndr none -repair_clock_nets {*}$args
+}
+
 if {[file exists $flow_dir/$level/clock_tree.tcl]} {
   source $flow_dir/$level/clock_tree.tcl
-  hold_block_clock_pins
+  build_clock_tree
+} else {
+  build_leaf_trees
 }
-clock_tree_synthesis -root_buf sg13g2_buf_16 -tree_buf $cts_tree_buffer \
-  -buf_list $cts_buffers \
-  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers $cts_buffer_distance -apply_ndr none -repair_clock_nets
 report_cts -out_file $build/reports/cts_builder.txt
-if {[file exists $flow_dir/$level/clock_tree.tcl]} {
-  join_block_clock_pins
-}
 
 # SRAMS ON THE REGISTER TREE
 # Each SRAM clock pin gets a leaf buffer of its own beside the pin, fed from

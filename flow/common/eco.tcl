@@ -19,9 +19,14 @@ foreach net [trunk_nets] {
 # A round reads the extracted parasitics of the routed database, repairs,
 # legalises the changed cells and routes their nets again. Nets that a
 # repair creates have no parasitics until the next extraction, so their
-# buffers can fall short, and a second round works on them routed.
+# buffers can fall short, and the next round works on them routed. In one
+# partition run a fanout repair put an sg13g2_buf_1 on a 0.135 pF net
+# (0.76 ns, slack -0.39 ns), and the second round, which saw that net only
+# through wire load models, left it. The repairs therefore use no buf_1, and
+# a third round follows.
+set eco_rounds 3
 set database $build/6_3_route.odb
-for {set round 1} {$round <= 2} {incr round} {
+for {set round 1} {$round <= $eco_rounds} {incr round} {
   extract_corner_parasitics $database $build/eco/round$round
   report_corner_slacks $build/reports/eco_round${round}_slack.txt
   set setup_slack [sta::worst_slack -max -corner slow]
@@ -61,6 +66,7 @@ for {set round 1} {$round <= 2} {incr round} {
     utl::info FLW 53 "buffer on $pin"
     incr index
   }
+  set_dont_use [get_lib_cells sg13g2_buf_1]
   repair_design -slew_margin 10
   repair_timing -setup -setup_margin 0.02 -verbose
   repair_timing -hold -hold_margin 0.03 -verbose
@@ -133,7 +139,7 @@ check_supplies {VDD VSS}
 # REPORTS
 # The last round's parasitics, or the first extraction when no repair was
 # needed.
-if {$round > 2} {
+if {$round > $eco_rounds} {
   extract_corner_parasitics $database $build/eco/final
 }
 report_corner_slacks $build/reports/eco_slack.txt

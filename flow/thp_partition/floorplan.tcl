@@ -9,13 +9,15 @@ read_constraints $::env(FLOW_SDC)
 apply_wire_rc
 
 # OUTLINE
-# Sized from the first placement's cell area for 53% of the open area. The
-# height is 64 steps of 15.12 um (256 rows of 3.78 um). The width of about
-# 107 steps is cut to 3,370 sites, because the core must hold whole sites
+# Sized from the routed standard-cell area of the frozen RTL (381,605 um2,
+# the first full pass) for 53% of the rows left open by the SRAMs and their
+# halos. The height is 67 steps of 15.12 um (268 rows of 3.78 um); the
+# first pass, sized from placement, had 64 steps and routed at 59.6%. The
+# width of about 107 steps is cut to 3,370 sites, because the core must hold whole sites
 # with the same margin east and west. The core keeps the 10 um margin
 # rounded up to whole sites and rows.
 set die_width 1617.6
-set die_height 967.68
+set die_height 1013.04
 set site_width 0.48
 set row_height 3.78
 set core_margin_x [expr {ceil(10.0 / $site_width) * $site_width}]

@@ -1,199 +1,537 @@
-# PARTITION CLOCK PINS
-# The tree builder balances the partitions' clock pins against the top's
-# registers with delay chains near the root, and in a trial those chains
-# made the registers beside the root 1.4 ns later than the rest (skew
-# 1.6 ns among the top's registers, insertion delay 5.9 ns). The partitions'
-# clock pins are therefore held off the tree while the registers' tree is
-# built, and joined afterwards in two steps:
-# - each partition gets a path of its own from the clock port, a buffer near
-#   the port and one beside its pin, padded to the latest of the four;
-# - delay cells at the root of the registers' tree, or on the partitions'
-#   paths, bring the middle of the partitions' own trees (from their timing
-#   view) to the middle of the top's registers.
+# MAIN CLOCK STRUCTURE
+# The top's registers lie in the west and east columns and the north strip,
+# with the four partitions between them. The stock tree split that area in
+# halves, put its branch buffers over the partitions, and legalising moved
+# them to the columns, so the tree crossed the die up to five times (flat
+# skew 1.99 ns at the slow corner). The main clock is built here instead:
+# - a root buffer at the clock port and a trunk of buffers along the middle
+#   of the west column, one branch along the north strip, and one crossing
+#   to a trunk along the east column through the channel nearest the port;
+# - a tap buffer for each group of registers along a column or the strip,
+#   and one for each clock gate, fed from the nearest trunk buffer;
+# - a path of its own to each partition's clk pin from the nearest trunk
+#   buffer, ending in a buffer beside the pin;
+# - leaf trees below the taps and gates from the tree builder, with the
+#   gated nets listed, since the builder only builds the nets it is given;
+# - delay cells ahead of the taps and pin buffers, so that every group of
+#   registers and every partition's registers (from its timing view) share
+#   one middle latency at the slow corner.
+set trunk_master sg13g2_buf_16
+set trunk_step 400.0
+set tap_span 320.0
+set tap_sinks 160
 set clock_step_master sg13g2_buf_2
-set clock_step 0.12
 
-proc hold_block_clock_pins {} {
-  global partition_master
-  set ::block_clock_pins {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq $partition_master} {
-      set iterm [$inst findITerm clk]
-      $iterm disconnect
-      lappend ::block_clock_pins $iterm
-    }
+# DESIGN OBJECTS
+proc clock_port_net {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    utl::error FLW 61 "no clock port $name"
   }
+  return [$bterm getNet]
 }
 
-# Middle and spread of the partition's own tree at the slow corner, from the
-# clock_tree_path arcs of its slow timing view.
-proc partition_tree_delays {} {
+proc location {iterm} {
+  lassign [$iterm getAvgXY] - x y
+  return [list $x $y]
+}
+
+proc new_clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc new_clock_buffer {master name input output x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Register clock pins behind a gate, with their locations, found on its
+# output net before the leaf trees are built.
+proc gated_registers {gate} {
+  set registers {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+      lassign [location $iterm] x y
+      lappend registers [list $iterm $x $y]
+    }
+  }
+  return $registers
+}
+
+# Groups of register pins by column or strip, then along it.
+proc region_groups {registers prefix kind} {
+  set sinks [dict create west {} east {} north {}]
+  foreach sink $registers {
+    set region [region [lindex $sink 1] [lindex $sink 2]]
+    if {$region eq "inside"} {
+      utl::error FLW 66 "register [[[lindex $sink 0] getInst] getName] over a partition"
+    }
+    dict lappend sinks $region $sink
+  }
+  set groups {}
+  foreach {region axis} {west y east y north x} {
+    set index 0
+    foreach members [group_along [dict get $sinks $region] $axis] {
+      lassign [centre $members] x y
+      lappend groups [dict create name ${prefix}${region}_$index kind $kind region $region x $x y $y \
+        pins [lmap sink $members {lindex $sink 0}] \
+        registers [lmap sink $members {[[lindex $sink 0] getInst] getName}]]
+      incr index
+    }
+  }
+  return $groups
+}
+
+# Groups of registers along one column or the strip: sorted along it and
+# cut where a group would span more than tap_span or hold more than
+# tap_sinks pins.
+proc group_along {sinks axis} {
+  global tap_span tap_sinks
+  set index [expr {$axis eq "y" ? 2 : 1}]
+  set groups {}
+  set group {}
+  set start 0
+  foreach sink [lsort -integer -index $index $sinks] {
+    set position [lindex $sink $index]
+    if {[llength $group] > 0 && ($position - $start > [um $tap_span] || [llength $group] >= $tap_sinks)} {
+      lappend groups $group
+      set group {}
+    }
+    if {[llength $group] == 0} {
+      set start $position
+    }
+    lappend group $sink
+  }
+  if {[llength $group] > 0} {
+    lappend groups $group
+  }
+  return $groups
+}
+
+proc centre {sinks} {
+  set sum_x 0
+  set sum_y 0
+  foreach sink $sinks {
+    incr sum_x [lindex $sink 1]
+    incr sum_y [lindex $sink 2]
+  }
+  return [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
+}
+
+proc median {values} {
+  set values [lsort -integer $values]
+  return [lindex $values [expr {[llength $values] / 2}]]
+}
+
+# Trunk buffers from a start point along one axis in steps, far enough to
+# reach every position given. Each buffer drives the next one out.
+proc trunk_line {name input x y axis positions} {
+  global trunk_master trunk_step
+  set nodes {}
+  set origin [expr {$axis eq "y" ? $y : $x}]
+  set low [tcl::mathfunc::min $origin {*}$positions]
+  set high [tcl::mathfunc::max $origin {*}$positions]
+  foreach direction {1 -1} {
+    set net $input
+    set step 1
+    while {1} {
+      set offset [expr {$direction * $step * [um $trunk_step]}]
+      set position [expr {$origin + $offset}]
+      set reach [expr {$direction > 0 ? $high - ($position - [um $trunk_step] / 2) :
+        ($position + [um $trunk_step] / 2) - $low}]
+      if {$reach <= 0} {
+        break
+      }
+      set node_name ${name}_[expr {$direction > 0 ? "plus" : "minus"}]_$step
+      set output [new_clock_net $node_name]
+      if {$axis eq "y"} {
+        set inst [new_clock_buffer $::trunk_master $node_name $net $output $x $position]
+      } else {
+        set inst [new_clock_buffer $::trunk_master $node_name $net $output $position $y]
+      }
+      lappend nodes $inst
+      set net $output
+      incr step
+    }
+  }
+  return $nodes
+}
+
+proc region {x y} {
+  lassign $::clock_edges west_edge east_edge north_edge
+  if {$x < $west_edge} {
+    return west
+  } elseif {$x > $east_edge} {
+    return east
+  } elseif {$y > $north_edge} {
+    return north
+  }
+  return inside
+}
+
+proc nearest {insts x y} {
+  set best ""
+  set best_distance 0
+  foreach inst $insts {
+    lassign [$inst getLocation] inst_x inst_y
+    set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+proc output_net {inst} {
+  return [[$inst findITerm X] getNet]
+}
+
+# ARRIVALS
+# Mean clock arrival of register clock pins at the slow and fast corners,
+# by instance name, from the same measure that places the port budgets.
+proc register_arrivals {} {
+  estimate_parasitics -placement
+  set arrivals [dict create]
+  dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+    set name [[sta::sta_to_db_inst [$pin instance]] getName]
+    dict set arrivals $name [list [expr {1e9 * [dict get $corners slow]}] \
+      [expr {1e9 * [dict get $corners fast]}]]
+  }
+  return $arrivals
+}
+
+# Earliest and latest clock-tree path of the partition's registers at a
+# corner, from the clock_tree_path arcs of its timing view.
+proc partition_tree_delays {corner} {
   global macro_libs
-  set input [open [dict get $macro_libs slow]]
+  set input [open [dict get $macro_libs $corner]]
   set text [read $input]
   close $input
   set delays {}
   foreach type {min_clock_tree_path max_clock_tree_path} {
     set pattern {timing_type : TYPE;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}
     if {![regexp [string map [list TYPE $type] $pattern] $text - delay]} {
-      utl::error FLW 60 "no $type arc in the partition's slow view"
+      utl::error FLW 60 "no $type arc in the partition's $corner view"
     }
     lappend delays $delay
   }
   return $delays
 }
 
-# Clock buffers, delay cells and partitions have plain names, so a pin is
-# found by name.
-proc pin_arrival {iterm} {
-  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  return [get_property $pin arrival_max_rise]
-}
-
-# Register clock pins of the main clock by their leaf net, with the slow
-# corner's arrival of each.
-proc leaf_arrivals {} {
-  estimate_parasitics -placement
-  set leaves [dict create]
-  dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
-    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
-    dict lappend leaves [[$iterm getNet] getName] [expr {1e9 * [dict get $corners slow]}]
+# Earliest and latest latency of each group at a corner (index 0 slow,
+# 1 fast). A partition's registers follow its clk pin by its own tree.
+proc group_window {group arrivals index} {
+  if {[dict get $group kind] eq "partition"} {
+    set pin [lindex [dict get $arrivals [dict get $group name]] $index]
+    lassign [partition_tree_delays [lindex {slow fast} $index]] tree_min tree_max
+    return [list [expr {$pin + $tree_min}] [expr {$pin + $tree_max}]]
   }
-  return $leaves
+  set values {}
+  foreach name [dict get $group registers] {
+    if {[dict exists $arrivals $name]} {
+      lappend values [lindex [dict get $arrivals $name] $index]
+    }
+  }
+  if {[llength $values] == 0} {
+    utl::error FLW 64 "no clock arrival at the registers of [dict get $group name]"
+  }
+  return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
 # Delay cells ahead of a cell's clock input: the input is moved to the end
 # of a new chain that starts on its old net.
 proc insert_clock_delay {inst pin_name cells prefix} {
   global clock_step_master
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $clock_step_master]
   set iterm [$inst findITerm $pin_name]
   set net [$iterm getNet]
   lassign [$inst getLocation] x y
   for {set cell 0} {$cell < $cells} {incr cell} {
-    set delay [odb::dbInst_create $block $master ${prefix}_$cell]
-    set output [odb::dbNet_create $block ${prefix}_$cell]
-    $output setSigType CLOCK
-    [$delay findITerm A] connect $net
-    [$delay findITerm X] connect $output
-    $delay setLocation $x $y
-    $delay setPlacementStatus PLACED
+    set output [new_clock_net ${prefix}_$cell]
+    new_clock_buffer $clock_step_master ${prefix}_$cell $net $output $x $y
     set net $output
   }
   $iterm disconnect
   $iterm connect $net
 }
 
-proc clock_input {inst} {
-  foreach name {A CLK} {
-    if {[$inst findITerm $name] ne "NULL"} {
-      return $name
+proc build_clock_tree {} {
+  global build partition_master trunk_master clock_step_master
+  set block [ord::get_db_block]
+  set port_net [clock_port_net clk]
+
+  # SINKS
+  # Before the tree, the clock port drives every clock pin directly.
+  set partitions {}
+  set gates {}
+  set registers {}
+  foreach iterm [$port_net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master getName] eq $partition_master} {
+      lappend partitions $iterm
+    } elseif {[$master findMTerm GCLK] ne "NULL"} {
+      lappend gates $iterm
+    } elseif {[$master isSequential]} {
+      lassign [location $iterm] x y
+      lappend registers [list $iterm $x $y]
+    } else {
+      utl::error FLW 62 "unexpected load [$inst getName] on the clock port"
     }
   }
-  utl::error FLW 63 "no clock input on [$inst getName]"
-}
+  if {[llength $partitions] != 4 || [llength $registers] == 0} {
+    utl::error FLW 65 "expected four partitions and the top's registers on clk"
+  }
 
-proc join_block_clock_pins {} {
-  global build clock_window clock_step
-  set block [ord::get_db_block]
+  # COLUMNS AND STRIP
+  set west_edge [expr {1 << 60}]
+  set east_edge 0
+  set north_edge 0
+  foreach iterm $partitions {
+    set box [[$iterm getInst] getBBox]
+    set west_edge [expr {min($west_edge, [$box xMin])}]
+    set east_edge [expr {max($east_edge, [$box xMax])}]
+    set north_edge [expr {max($north_edge, [$box yMax])}]
+  }
+  set ::clock_edges [list $west_edge $east_edge $north_edge]
+  set sinks [dict create west {} east {} north {}]
+  foreach sink $registers {
+    dict lappend sinks [region [lindex $sink 1] [lindex $sink 2]] $sink
+  }
+  set west_x [median [lmap sink [dict get $sinks west] {lindex $sink 1}]]
+  set east_x [median [lmap sink [dict get $sinks east] {lindex $sink 1}]]
+  set north_y [median [lmap sink [dict get $sinks north] {lindex $sink 2}]]
+
+  # GROUPS
+  # A gate's registers are grouped like the rest, each group with a buffer
+  # of its own on the gate's output, so that a gate whose registers spread
+  # over a column and the strip is balanced in parts.
+  set groups [region_groups $registers "" registers]
+  set gate_taps {}
+  foreach iterm $gates {
+    set gate [$iterm getInst]
+    lassign [location $iterm] x y
+    lappend gate_taps [dict create name [$gate getName] region [region $x $y] x $x y $y pins [list $iterm]]
+    foreach group [region_groups [gated_registers $gate] "[$gate getName]." gated] {
+      lappend groups [dict set group gate $gate]
+    }
+  }
+  foreach iterm $partitions {
+    lassign [location $iterm] x y
+    lappend groups [dict create name [[$iterm getInst] getName] kind partition \
+      region [region [expr {$x - [um 20]}] $y] x $x y $y pins [list $iterm] registers {}]
+  }
+
+  # ROOT
+  set port_box [[lindex [$port_net getBTerms] 0] getBBox]
+  set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+  set root_net [new_clock_net clock_root]
+  set root [new_clock_buffer $trunk_master clock_root $port_net $root_net $west_x $port_y]
+  set register_net [new_clock_net register_root]
+  set register_root [new_clock_buffer $trunk_master register_root $root_net $register_net $west_x $port_y]
+  foreach group [concat $groups $gate_taps] {
+    foreach iterm [dict get $group pins] {
+      $iterm disconnect
+    }
+  }
+
+  # TRUNKS
+  # The registers' west trunk runs both ways from the register root. The
+  # north branch leaves its last buffer, and the east trunk is fed across
+  # the channel nearest the port: a buffer in the west column drives the
+  # channel wire to a buffer in the east column. The partitions' trunk runs
+  # along the west column beside it, straight from the clock root, so that
+  # delay shared by all the top's registers can go ahead of the register
+  # root alone.
+  set west_positions {}
+  set east_positions {}
+  set north_positions {}
+  set partition_positions {}
+  foreach group [concat $groups $gate_taps] {
+    if {[dict exists $group kind] && [dict get $group kind] in {partition gated}} {
+      if {[dict get $group kind] eq "partition"} {
+        lappend partition_positions [dict get $group y]
+      }
+      continue
+    }
+    switch [dict get $group region] {
+      west {lappend west_positions [dict get $group y]}
+      east {lappend east_positions [dict get $group y]}
+      north {lappend north_positions [dict get $group x]}
+    }
+  }
+  lappend west_positions [expr {$north_y}]
+  set west_nodes [concat [list $register_root] \
+    [trunk_line trunk_west $register_net $west_x $port_y y $west_positions]]
+  set partition_x [expr {$west_edge - [um 30]}]
+  set partition_nodes [concat [list $root] \
+    [trunk_line trunk_partition $root_net $partition_x $port_y y $partition_positions]]
+
+  set top_node [lindex [lsort -command {apply {{a b} {
+    expr {[lindex [$b getLocation] 1] - [lindex [$a getLocation] 1]}}}} $west_nodes] 0]
+  set north_net [new_clock_net trunk_north]
+  set north_root [new_clock_buffer $trunk_master trunk_north [output_net $top_node] $north_net $west_x $north_y]
+  set north_nodes [concat [list $north_root] \
+    [trunk_line trunk_north $north_net $west_x $north_y x $north_positions]]
+
+  set channel_y ""
+  set sorted [lsort -command {apply {{a b} {
+    expr {[[[$a getInst] getBBox] yMin] - [[[$b getInst] getBBox] yMin]}}}} $partitions]
+  for {set i 0} {$i < [llength $sorted] - 1} {incr i} {
+    set low [[[lindex $sorted $i] getInst] getBBox]
+    set high [[[lindex $sorted [expr {$i + 1}]] getInst] getBBox]
+    set y [expr {([$low yMax] + [$high yMin]) / 2}]
+    if {$channel_y eq "" || abs($y - $port_y) < abs($channel_y - $port_y)} {
+      set channel_y $y
+    }
+  }
+  set crossing_net [new_clock_net trunk_crossing]
+  set crossing [new_clock_buffer $trunk_master trunk_crossing [output_net [nearest $west_nodes $west_x $channel_y]] \
+    $crossing_net $west_x $channel_y]
+  set east_net [new_clock_net trunk_east]
+  set east_root [new_clock_buffer $trunk_master trunk_east $crossing_net $east_net $east_x $channel_y]
+  set east_nodes [concat [list $east_root] [trunk_line trunk_east $east_net $east_x $channel_y y $east_positions]]
+
+  # TAPS AND PARTITION PATHS
+  set nodes [dict create west $west_nodes east $east_nodes north $north_nodes partition $partition_nodes]
+  set leaf_nets {}
+  set index 0
+  foreach gate $gate_taps {
+    set name clock_gate_tap_$index
+    set node [nearest [dict get $nodes [dict get $gate region]] [dict get $gate x] [dict get $gate y]]
+    set net [new_clock_net $name]
+    new_clock_buffer sg13g2_buf_8 $name [output_net $node] $net [dict get $gate x] [dict get $gate y]
+    set pin [lindex [dict get $gate pins] 0]
+    $pin connect $net
+    # A gate has the drive of a small buffer, so one strong buffer beside it
+    # drives the wires to its groups' buffers.
+    set inst [$pin getInst]
+    set gated_net [new_clock_net gated_clock_$index]
+    set gate_driver($inst) [new_clock_buffer $trunk_master gated_clock_$index \
+      [[$inst findITerm GCLK] getNet] $gated_net [dict get $gate x] [dict get $gate y]]
+    incr index
+  }
+  set drivers {}
+  set index 0
+  foreach group $groups {
+    set x [dict get $group x]
+    set y [dict get $group y]
+    switch [dict get $group kind] {
+      partition {
+        set name partition_clock_$index
+        set input [output_net [nearest $partition_nodes $x $y]]
+        set x [expr {$x - [um 20]}]
+        set master $trunk_master
+      }
+      gated {
+        set name gated_clock_tap_$index
+        set input [output_net $gate_driver([dict get $group gate])]
+        set master sg13g2_buf_8
+      }
+      default {
+        set name clock_tap_$index
+        set input [output_net [nearest [dict get $nodes [dict get $group region]] $x $y]]
+        set master sg13g2_buf_8
+      }
+    }
+    set net [new_clock_net $name]
+    set driver [new_clock_buffer $master $name $input $net $x $y]
+    foreach iterm [dict get $group pins] {
+      $iterm connect $net
+    }
+    if {[dict get $group kind] ne "partition"} {
+      lappend leaf_nets $name
+    }
+    lappend drivers $driver
+    incr index
+  }
+
+  # LEAF TREES
+  # The fabric clock's nets are listed with the taps.
+  set fabric_net [clock_port_net hclk]
+  lappend leaf_nets [$fabric_net getName]
+  foreach iterm [$fabric_net getITerms] {
+    set gclk [[$iterm getInst] findITerm GCLK]
+    if {$gclk ne "NULL"} {
+      lappend leaf_nets [[$gclk getNet] getName]
+    }
+  }
+  # The tree builder splits the names at spaces, so list braces around
+  # escaped names must not reach it.
+  build_leaf_trees -clk_nets [join $leaf_nets " "]
+
+  # BALANCE
+  # Every group is brought to the latest middle latency at the slow corner,
+  # in whole delay cells, then measured again. In the first pass the delay
+  # that every register group needs goes ahead of the register root, where
+  # the paths between the top's registers share it.
   set ::clock_tree_built 1
   read_constraints $::env(FLOW_SDC)
-  set report [open $build/reports/partition_clocks.txt w]
-
-  set leaves [leaf_arrivals]
-  set all [concat {*}[dict values $leaves]]
-  set earliest [tcl::mathfunc::min {*}$all]
-  set latest [tcl::mathfunc::max {*}$all]
-  puts $report [format "top registers %.3f to %.3f ns" $earliest $latest]
-
-  # PARTITION PATHS
-  set port_net [[lindex [$block getBTerms] 0] getNet]
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getName] eq "clk"} {
-      set port_net [$bterm getNet]
+  set step 0.12
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set arrivals [register_arrivals]
+    set middles {}
+    foreach group $groups {
+      lassign [group_window $group $arrivals 0] early late
+      lappend middles [expr {($early + $late) / 2.0}]
     }
-  }
-  set root_loads [$port_net getITerms]
-  set port_box [[lindex [$port_net getBTerms] 0] getBBox]
-  set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
-  set index 0
-  set pin_buffers {}
-  foreach iterm $::block_clock_pins {
-    lassign [$iterm getAvgXY] - pin_x pin_y
-    set near [odb::dbInst_create $block $buffer_master partition_clock_root_$index]
-    set trunk [odb::dbNet_create $block partition_clock_trunk_$index]
-    $trunk setSigType CLOCK
-    [$near findITerm A] connect $port_net
-    [$near findITerm X] connect $trunk
-    $near setLocation [expr {[$port_box xMax] + [um 20]}] [$port_box yMin]
-    $near setPlacementStatus PLACED
-    set beside [odb::dbInst_create $block $buffer_master partition_clock_pin_$index]
-    set leaf [odb::dbNet_create $block partition_clock_$index]
-    $leaf setSigType CLOCK
-    [$beside findITerm A] connect $trunk
-    [$beside findITerm X] connect $leaf
-    $iterm connect $leaf
-    $beside setLocation [expr {$pin_x - [um 20]}] $pin_y
-    $beside setPlacementStatus PLACED
-    lappend pin_buffers $beside
-    incr index
-  }
-  estimate_parasitics -placement
-  set pin_latest 0.0
-  foreach iterm $::block_clock_pins {
-    set pin_latest [expr {max($pin_latest, [pin_arrival $iterm])}]
-  }
-
-  # ALIGNMENT
-  # The registers' tree or all partition paths are delayed so that the
-  # middles meet, then each partition path is padded to the latest pin.
-  lassign [partition_tree_delays] tree_min tree_max
-  set register_middle [expr {($earliest + $latest) / 2.0}]
-  set partition_middle [expr {$pin_latest + ($tree_min + $tree_max) / 2.0}]
-  set offset [expr {$partition_middle - $register_middle}]
-  set cells [expr {int(floor(abs($offset) / $clock_step))}]
-  set pin_target $pin_latest
-  if {$offset > 0 && $cells > 0} {
-    foreach iterm $root_loads {
-      set inst [$iterm getInst]
-      insert_clock_delay $inst [[$iterm getMTerm] getName] $cells root_delay_[$inst getName]
-    }
-    puts $report [format "registers' tree delayed by %d cells for %.3f ns" $cells $offset]
-  } elseif {$cells > 0} {
-    set pin_target [expr {$pin_latest - $offset}]
-    puts $report [format "partition paths delayed by %.3f ns" [expr {-$offset}]]
-  }
-  if {$offset > 0 && $cells > 0} {
-    set all [concat {*}[dict values [leaf_arrivals]]]
-    set register_middle [expr {([tcl::mathfunc::min {*}$all] + [tcl::mathfunc::max {*}$all]) / 2.0}]
-    set pin_target [expr {$register_middle - ($tree_min + $tree_max) / 2.0}]
-  }
-  set index 0
-  foreach iterm $::block_clock_pins buffer $pin_buffers {
-    for {set pass 1} {$pass <= 3} {incr pass} {
-      estimate_parasitics -placement
-      set cells [expr {int(round(($pin_target - [pin_arrival $iterm]) / $clock_step))}]
-      if {$cells < 1} {
-        break
+    set target [tcl::mathfunc::max {*}$middles]
+    if {$pass == 1} {
+      set unbalanced $middles
+      set shared {}
+      foreach group $groups middle $middles {
+        if {[dict get $group kind] ne "partition"} {
+          lappend shared [expr {int(floor(($target - $middle) / $step))}]
+        }
       }
-      insert_clock_delay $buffer A $cells partition_delay_${index}_$pass
+      set shared [tcl::mathfunc::min {*}$shared]
+      if {$shared > 0} {
+        insert_clock_delay $register_root A $shared clock_delay_register_root
+        set middles [lmap group $groups middle $middles {expr {
+          [dict get $group kind] eq "partition" ? $middle : $middle + $shared * $step}}]
+      }
+      utl::info FLW 68 "clock balance: $shared delay cells ahead of the register root"
     }
-    incr index
+    set added 0
+    foreach group $groups driver $drivers middle $middles {
+      set cells [expr {int(round(($target - $middle) / $step))}]
+      if {$cells > 0} {
+        insert_clock_delay $driver A $cells clock_delay_[$driver getName]_$pass
+        incr added $cells
+      }
+    }
+    utl::info FLW 67 [format "clock balance pass %d: target %.3f ns, %d delay cells" $pass $target $added]
+    if {$added == 0} {
+      break
+    }
   }
 
-  estimate_parasitics -placement
-  foreach iterm $::block_clock_pins {
-    set arrival [pin_arrival $iterm]
-    puts $report [format "%-14s pin %.3f ns, registers %.3f to %.3f ns" [[$iterm getInst] getName] \
-      $arrival [expr {$arrival + $tree_min}] [expr {$arrival + $tree_max}]]
+  # REPORT
+  set arrivals [register_arrivals]
+  set report [open $build/reports/clock_groups.txt w]
+  puts $report [format "%-44s %-9s %-6s %6s %10s %15s %15s" group kind region pins built_ns slow_ns fast_ns]
+  set all {{} {}}
+  foreach group $groups built $unbalanced {
+    set windows {}
+    foreach index {0 1} {
+      lassign [group_window $group $arrivals $index] early late
+      lappend windows [format "%.3f-%.3f" $early $late]
+      lset all $index [concat [lindex $all $index] [list $early $late]]
+    }
+    puts $report [format "%-44s %-9s %-6s %6d %10.3f %15s %15s" [dict get $group name] [dict get $group kind] \
+      [dict get $group region] [llength [dict get $group registers]] $built {*}$windows]
   }
-  set all [concat {*}[dict values [leaf_arrivals]]]
-  puts $report [format "top registers %.3f to %.3f ns" [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all]]
+  foreach corner {slow fast} index {0 1} {
+    set values [lindex $all $index]
+    puts $report [format "%s latency %.3f to %.3f ns, skew %.3f ns" $corner [tcl::mathfunc::min {*}$values] \
+      [tcl::mathfunc::max {*}$values] [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+  }
   close $report
   global_connect
 }

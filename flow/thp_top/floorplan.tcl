@@ -15,8 +15,8 @@ apply_wire_rc
 # buses, the partition, and an east column of twelve steps for the merge and
 # the power monitor. Along: a south channel of two steps for the scan wires,
 # four partitions with channels of two steps between them, and a north strip
-# of ten steps for the AHB slave. With the partition of 1,617.6 x 967.68 um
-# this gives 1,950.24 x 4,142.88 um (274 steps in height).
+# of ten steps for the AHB slave. With the partition of 1,617.6 x 1,013.04 um
+# this gives 1,950.24 x 4,324.32 um (286 steps in height).
 #
 # The east column is two steps wider than the west one because the line
 # buses of all four partitions meet at the merge. With ten steps the global

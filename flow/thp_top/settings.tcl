@@ -32,16 +32,8 @@ set max_routing_layer Metal5
 set grt_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 
 # CLOCK TREE
-# The top's registers spread over 4 mm of columns and strip. In a trial on
-# the placed partition abstract, sg13g2_buf_8 every 75 um gave an insertion
-# delay of 5.2 ns and sg13g2_buf_16 every 250 um gave 4.1 ns.
+# The trunk is the level's own (clock_tree.tcl). These settings serve the
+# leaf trees below its taps, each over at most 320 um of a column.
 set cts_tree_buffer sg13g2_buf_16
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_buffer_distance 250
-
-# ROUTE ENTRY
-# The top's first pass misses the flat clock skew limit, and its global
-# route carries the setup and hold misses that follow. It is routed all the
-# same, so that every sign-off check runs on it.
-set route_entry_setup -2.0
-set route_entry_hold -1.0

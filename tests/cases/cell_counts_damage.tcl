@@ -1,0 +1,32 @@
+set damage $::env(DAMAGE_CASE)
+read_db $::env(DAMAGE_INPUT)
+set block [ord::get_db_block]
+set buffer [[ord::get_db] findMaster sg13g2_buf_1]
+
+# Each case adds one cell to the placed database and prints the start of
+# the line that the check must give.
+switch $damage {
+  unit_unknown {
+    odb::dbInst_create $block $buffer {u_spare_unit.extra_buffer}
+    puts "EXPECT FAIL unknown cells: placed stage: 1, first u_spare_unit.extra_buffer"
+  }
+  other_cell {
+    odb::dbInst_create $block $buffer spare_buffer_0
+    puts "EXPECT placed: 1 other cells, first spare_buffer_0"
+  }
+  class_unknown {
+    # A cover cell of a library of its own, which no row takes.
+    set library [odb::dbLib_create [ord::get_db] cell_counts_damage [[ord::get_db] getTech]]
+    set master [odb::dbMaster_create $library spare_cover]
+    $master setType COVER
+    $master setWidth [$buffer getWidth]
+    $master setHeight [$buffer getHeight]
+    $master setFrozen
+    odb::dbInst_create $block $master spare_cover_0
+    puts "EXPECT FAIL unknown cells: placed stage: 1, first spare_cover_0 (spare_cover, class COVER)"
+  }
+  default {
+    error "no case $damage"
+  }
+}
+write_db $::env(DAMAGE_OUTPUT)
