@@ -582,6 +582,19 @@ Clocks, gating and scan
      - 40 ns
      - setup uncertainty 0.3 ns, hold 50 ps
 
+No constraint limits the slew on clock paths (``set_max_transition
+-clock_path``). Clock pins are held to sign-off's 150 ps at the typical
+corner, and the clock-tree script reports the slew at every clock pin and
+every pin of the tree at each corner and mode.
+
+The kit ships the SRAM's fast view at 1.32 V and -55 C only, while the fast
+corner is 1.32 V and -40 C. It is the only fast view of the macro, so it is
+used. Hold at the fast corner on paths into the SRAMs (address, data and
+enables) and from A_DOUT to the capture registers rests on it, in the
+partition's sign-off and in flat timing. At -55 C the macro is slightly
+faster than at -40 C, so hold from A_DOUT is checked against an earlier data
+arrival than the corner gives.
+
 Setup and hold are checked at the slow (1.08 V, 125 C) and fast corners,
 with 5% OCV. ``clk`` enters on the west edge next to the
 distributor, at mid-height of the partition stack, and each partition's
@@ -668,19 +681,31 @@ Floorplan
 Partition
 ---------
 
-The outline is 1,617.6 x 967.68 um. The height is 256 rows of 3.78 um, which
-is 64 x 15.12 um. 15.12 um is the smallest length that is a whole number of
-rows (4) and of groups of four Metal5 tracks at 0.42 um (9 groups of 1.68 um),
-so partitions placed on that grid keep their rows and reserved tracks in line
-with the top. Metal5 runs east to west, so the width need only be whole sites
-(3,370 sites of 0.48 um). The shape is 1.67:1.
+The outline is 1,617.6 x 1,013.04 um. The height is 268 rows of 3.78 um,
+which is 67 x 15.12 um. 15.12 um is the smallest length that is a whole number
+of rows (4) and of groups of four Metal5 tracks at 0.42 um (9 groups of
+1.68 um), so partitions placed on that grid keep their rows and reserved
+tracks in line with the top. Metal5 runs east to west, so the width need only
+be whole sites (3,370 sites of 0.48 um). The shape is 1.60:1.
 
 The first cut was 1,742.4 x 1,088.64 um, sized before any synthesis. Its first
 placement held 345,621 um2 of cells in 973,649 um2 of open area (35.5%), so we
 derived the outline again from that cell area, as planned. Two SRAMs side by
-side need 1,574 um of core width, so the outline shrinks mostly in height.
-Among the outlines on the grid near 1.6:1, this one comes nearest to 53%
-and leaves a strip east of the SRAMs for the south scan pins.
+side need 1,574 um of core width, so the outline shrank mostly in height, to
+1,617.6 x 967.68 um. That outline was sized from placed cells, and the first
+full pass routed 381,605 um2 of cells on it, 59.6% of its rows, because the
+clock tree, the repairs and the hold buffers add about an eighth to the placed
+area. At RTL freeze the outline was sized again from that routed area, three
+steps taller, and the routed partition now fills 53.1% of its rows.
+
+The routed standard-cell utilisation must lie within one outline step of 53%.
+A step of 15.12 um in height adds or removes four rows of 1,597.44 um
+(24,153 um2) and leaves the SRAMs and their keep-outs as they are, so the rows
+may differ by at most 24,153 um2 from the area that gives exactly 53%. With
+378,177 um2 of cells this is a band of 51.3% to 54.9%. ``make utilisation``
+works the band out again from each database and fails outside it. The placed
+design, checked in CI, is held to 53% less the growth to routing
+(53 / 1.125 = 47.1%), with the same one-step band of 1.6 points.
 
 The SRAM is 784.48 x 191.34 um (150,102 um2), and the five take 750,512 um2.
 The core margin is 10 um rounded up to whole sites and rows (10.08 um east and
@@ -702,8 +727,11 @@ trials the placer spread one multiplier over both strips, with a net of
 0.46 pF between its gates and its registers. The north strip is therefore a
 placement keep-out except for 31.5 um of rows under SRAM0's pin edge (its
 capture registers, two rows, and its ties) and the west 50 um (the coefficient
-port). The keep-out takes 84,000 um2 of rows, so the placer's target density
-is 0.68 rather than 0.60, and the datapath fills the east half and the south
+port). On the 53% outline the band is 45.36 um taller, and the keep-out
+grows with it to 101,000 um2 of rows (734.5 x 137.8 um). We kept its rule:
+the strips north and south of the gain SRAM are both 22.7 um taller, so the
+multiplier could again spread over both. The placer's target density stays
+0.68 rather than 0.60, and the datapath fills the east half and the south
 strip, which meet without a wall.
 
 .. list-table:: Partition area
@@ -713,25 +741,29 @@ strip, which meet without a wall.
    * - item
      - derivation
    * - core
-     - (1,617.6 - 2 x 10.08) x (967.68 - 2 x 11.34)
-       = 1,597.44 x 945.0 = 1,509,581 um2
+     - (1,617.6 - 2 x 10.08) x (1,013.04 - 2 x 11.34)
+       = 1,597.44 x 990.36 = 1,582,041 um2
    * - SRAMs
      - 5 x 150,102 = 750,512 um2
    * - keep-out (each SRAM grown by 20 um and clipped to the core, less the
-       SRAMs)
-     - 111,678 um2
+       SRAMs, counted in whole rows)
+     - 118,921 um2
    * - open to standard cells
-     - 1,509,581 - 750,512 - 111,678 = 647,391 um2
+     - 1,582,041 - 750,512 - 118,921 = 712,607 um2
    * - cell area at 53%
-     - 0.53 x 647,391 = 343,117 um2
+     - 0.53 x 712,607 = 377,682 um2
    * - placed cell area
-     - 338,411 um2, so 52.3%
+     - 336,047 um2, so 47.2%
+   * - routed cell area (fill and decap not counted, antenna diodes counted)
+     - 378,177 um2, so 53.1%
 
-The central band is (763.56 - 20) - (202.68 + 20) = 520.88 um high between
+The central band is (808.92 - 20) - (202.68 + 20) = 566.24 um high between
 the halos, and the strip east of each edge pair is 23.36 um wide inside the
-core. We count utilisation as the placed standard-cell area (no fill or decap)
-over the area open to standard cells. Padding (one 0.48 um site on each side
-of cells with four or more signal pins) is not counted in the cell area.
+core. We count utilisation as the standard-cell area (no fill or decap) over
+the rows open to standard cells. Padding (one 0.48 um site on each side of
+cells with four or more signal pins) is not counted in the cell area. The
+figures are from the partition's run on this outline (run record Partition on
+the 53% outline).
 
 We register the read data of each SRAM next to its pins. Clock to A_DOUT is
 6.48 ns at the slow corner, or 6.48 x 1.05 = 6.80 ns with OCV. After a scan
@@ -747,7 +779,7 @@ Top
 
 The four partitions are stacked north to south in one column, all in R0, with
 channels of 30.24 um (2 x 15.12 um, limit 60 um). The partition pitch is
-967.68 + 30.24 = 997.92 um = 66 x 15.12 um.
+1,013.04 + 30.24 = 1,043.28 um = 69 x 15.12 um.
 
 .. list-table:: Top outline
    :header-rows: 1
@@ -758,15 +790,15 @@ channels of 30.24 um (2 x 15.12 um, limit 60 um). The partition pitch is
    * - width
      - west column 151.2 + partition 1,617.6 + east column 181.44 = 1,950.24 um
    * - height
-     - south channel 30.24 + 3 x 997.92 + partition 967.68 + north strip
-       151.2 = 4,142.88 um (274 x 15.12 um)
+     - south channel 30.24 + 3 x 1,043.28 + partition 1,013.04 + north strip
+       151.2 = 4,324.32 um (286 x 15.12 um)
    * - partition origins
-     - x = 151.2 um, y = 3,024.00, 2,026.08, 1,028.16 and 30.24 um for
-       ``u_partition0`` to ``u_partition3`` (200, 134, 68 and 2 x 15.12 um)
+     - x = 151.2 um, y = 3,160.08, 2,116.80, 1,073.52 and 30.24 um for
+       ``u_partition0`` to ``u_partition3`` (209, 140, 71 and 2 x 15.12 um)
 
-The west column holds the distributor at mid-height of the stack
-(y = 2,010.96 um, in the channel between ``u_partition1`` and
-``u_partition2``), the clock trunk, and the two broadcast buses to the
+The west column holds the distributor at mid-height of the stack (its
+stream pins within 250 um of y = 2,162.16 um, beside the channel between
+``u_partition1`` and ``u_partition2`` at y = 2,101.68 um), the clock trunks, and the two broadcast buses to the
 partitions' west edges: the tone bus (48 data, 9 index and 4 valid wires, 61 in
 all) and the coefficient beat bus (64 data, 9 index, 3 word and 4 strobe wires,
 80 in all). The tone bus carries only the low 8 bits of each axis, because the

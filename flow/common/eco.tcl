@@ -25,6 +25,11 @@ foreach net [trunk_nets] {
 # through wire load models, left it. The repairs therefore use no buf_1, and
 # a third round follows.
 set eco_rounds 3
+
+# Setup is repaired to a margin that a level may raise.
+if {![info exists eco_setup_margin]} {
+  set eco_setup_margin 0.02
+}
 set database $build/6_3_route.odb
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   extract_corner_parasitics $database $build/eco/round$round
@@ -34,7 +39,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   utl::info FLW 52 [format "round %d: setup %.3f ns, hold %.3f ns, %d slew or capacitance violations" \
     $round $setup_slack $hold_slack $electrical]
-  if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
+  if {$setup_slack >= $eco_setup_margin && $hold_slack >= 0 && $electrical == 0} {
     break
   }
 
@@ -68,7 +73,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
   set_dont_use [get_lib_cells sg13g2_buf_1]
   repair_design -slew_margin 10
-  repair_timing -setup -setup_margin 0.02 -verbose
+  repair_timing -setup -setup_margin $eco_setup_margin -verbose
   repair_timing -hold -hold_margin 0.03 -verbose
 
   # LEGALISATION OF THE CHANGED CELLS

@@ -173,6 +173,28 @@ proc add_buffer {name input_net output_net near} {
   return $buffer
 }
 
+# Where a level sets scan_buffers_at_ports, a scan port's buffer stands
+# beside its port instead of beside the chain's end. The repairs leave nets
+# that reach a port alone, and at the top a buffer at a chain's end drove
+# 4 mm of wire to its south-edge port (6.7 ns of slew at the port after the
+# clock tree). From beside the port, the long wire is an inner net that the
+# repairs buffer.
+proc add_scan_port_buffer {name input_net output_net port_name near} {
+  global scan_buffers_at_ports
+  set buffer [add_buffer $name $input_net $output_net $near]
+  if {![info exists scan_buffers_at_ports] || !$scan_buffers_at_ports} {
+    return $buffer
+  }
+  set block [ord::get_db_block]
+  set master [$buffer getMaster]
+  set pin [[$block findBTerm $port_name] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  return $buffer
+}
+
 # The internal side of an input port that buffer_ports has already buffered.
 proc buffered_input {port_name} {
   set net [port_net $port_name]
@@ -228,7 +250,7 @@ proc stitch_scan_chains {chains scan_enable_port strips strip_width report_file}
 
       set suffix [string map {[ _ ] {}} $scan_in]
       set previous_net [odb::dbNet_create $block ${suffix}_chain]
-      add_buffer ${suffix}_input [port_net $scan_in] $previous_net [lindex $members 0]
+      add_scan_port_buffer ${suffix}_input [port_net $scan_in] $previous_net $scan_in [lindex $members 0]
       foreach flop $members {
         [$flop findITerm SCD] connect $previous_net
         [$flop findITerm SCE] connect $enable_net
@@ -239,7 +261,8 @@ proc stitch_scan_chains {chains scan_enable_port strips strip_width report_file}
         set previous_net [$q getNet]
       }
       set out_net [free_output_port $scan_out]
-      add_buffer [string map {[ _ ] {}} $scan_out]_output $previous_net $out_net [lindex $members end]
+      add_scan_port_buffer [string map {[ _ ] {}} $scan_out]_output $previous_net $out_net $scan_out \
+        [lindex $members end]
 
       puts $report [format "%-12s %-6s %5d flops  first %s  last %s" $scan_in $clock \
         [llength $members] [[lindex $members 0] getName] [[lindex $members end] getName]]

@@ -5,11 +5,25 @@ source [file join [file dirname [info script]] setup.tcl]
 read_libraries
 read_db $build/6_final.odb
 set ::clock_tree_built 1
-read_constraints $::env(FLOW_SDC)
-apply_wire_rc
-read_spef $build/6_final_$corner.spef
+
+# The ports' driving cell would be counted into every arc of the model: on
+# the partition's clock port it added 0.29 ns to the clock-tree arcs, and the
+# top balanced its registers against that. The model's constraints are the
+# SDC without it, and the top's own SDC drives the pins.
 set views $build/views
 file mkdir $views
+set input [open $::env(FLOW_SDC)]
+set output [open $views/model_constraints.sdc w]
+foreach line [split [read $input] "\n"] {
+  if {![regexp {^\s*set_driving_cell\s} $line]} {
+    puts $output $line
+  }
+}
+close $input
+close $output
+read_constraints $views/model_constraints.sdc
+apply_wire_rc
+read_spef $build/6_final_$corner.spef
 
 # LAYOUT ABSTRACT, NETLIST AND PARASITICS
 # TopMetal1 holds nothing but the supply pins, so its obstruction is left
@@ -42,9 +56,7 @@ if {$corner eq "slow"} {
 
 # TIMING MODEL
 # The routed tree stays in the model, so the top balances its own tree
-# against the partition's real latency. Derates are the top's to apply,
-# and the ports' driving cell would be counted into every arc.
+# against the partition's real latency. Derates are the top's to apply.
 unset_timing_derate
-set_drive 0 [all_inputs]
 file copy -force $build/6_final_$corner.spef $views/${level}_$corner.spef
 write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib

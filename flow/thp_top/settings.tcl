@@ -18,6 +18,7 @@ set scan_chains {
 }
 set synchronizer_first_stages {*.stage1* *.stages?0?*}
 set scan_strips columns
+set scan_buffers_at_ports 1
 
 # PLACEMENT AND ROUTING
 # Signals stay on Metal2 to Metal5: TopMetal1 carries the grid and
@@ -33,7 +34,16 @@ set grt_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 
 # CLOCK TREE
 # The trunk is the level's own (clock_tree.tcl). These settings serve the
-# leaf trees below its taps, each over at most 320 um of a column.
-set cts_tree_buffer sg13g2_buf_16
-set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set cts_buffer_distance 250
+# leaf trees below its taps, each over at most 320 um of a column, as in the
+# partition. With sg13g2_buf_16 every 250 um the branch points of such a
+# small tree got no buffer, and each tap's first buffer drove 16 to 32
+# others against the kit's fanout limit of 8.
+set cts_tree_buffer sg13g2_buf_8
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8}
+set cts_buffer_distance 75
+
+# ECO
+# The flow's extraction read the top's worst setup at +0.038 ns where
+# sign-off read -0.020 ns, on the AHB read path to ahb_hrdata[19] through a
+# chain of sg13g2_buf_1 fanout buffers, so the top repairs setup to 0.1 ns.
+set eco_setup_margin 0.1
