@@ -97,6 +97,10 @@ utilisation: finish-thp_partition
 utilisation-test: finish-thp_partition
 	tests/utilisation_bad_inputs.sh
 
+# The clock nets alone, as a picture for the run records.
+clock-picture-%: finish-%
+	CHECK_LEVEL=$* QT_QPA_PLATFORM=offscreen openroad -threads 1 -no_init -no_splash -exit scripts/clock_picture.tcl
+
 # Cells by unit and by origin (repairs, ties, clock tree, diodes) at
 # synthesis, placement and routing.
 cell-counts-%: finish-%

@@ -512,6 +512,43 @@ proc build_clock_tree {} {
     }
   }
 
+  # PARTITION TRIM
+  # Each partition's registers span 0.45 ns of their own, so the four
+  # partitions must meet more closely than half a delay cell. The size of
+  # each partition's pin buffer is chosen to bring its middle nearest the
+  # mean of the four. The pin buffer drives a single input 20 um away, so
+  # even the smallest keeps the pin's slew low.
+  set partition_groups {}
+  foreach group $groups driver $drivers {
+    if {[dict get $group kind] eq "partition"} {
+      lappend partition_groups $group $driver
+    }
+  }
+  set arrivals [register_arrivals]
+  set middles {}
+  foreach {group driver} $partition_groups {
+    lassign [group_window $group $arrivals 0] early late
+    lappend middles [expr {($early + $late) / 2.0}]
+  }
+  set mean 0.0
+  foreach middle $middles {
+    set mean [expr {$mean + $middle / [llength $middles]}]
+  }
+  foreach {group driver} $partition_groups {
+    set best ""
+    foreach master {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2} {
+      $driver swapMaster [[ord::get_db] findMaster $master]
+      lassign [group_window $group [register_arrivals] 0] early late
+      set error [expr {abs(($early + $late) / 2.0 - $mean)}]
+      if {$best eq "" || $error < $best_error} {
+        set best $master
+        set best_error $error
+      }
+    }
+    $driver swapMaster [[ord::get_db] findMaster $best]
+    utl::info FLW 69 [format "%s pin buffer %s, %.3f ns from the mean" [dict get $group name] $best $best_error]
+  }
+
   # REPORT
   set arrivals [register_arrivals]
   set report [open $build/reports/clock_groups.txt w]

@@ -47,3 +47,13 @@ set cts_buffer_distance 75
 # sign-off read -0.020 ns, on the AHB read path to ahb_hrdata[19] through a
 # chain of sg13g2_buf_1 fanout buffers, so the top repairs setup to 0.1 ns.
 set eco_setup_margin 0.1
+
+# ROUTE ENTRY
+# The worst paths at the end of global routing are the AHB read paths to
+# ahb_hrdata (-0.191 ns in the first run on the designed clock tree). The
+# stage's own repair meets them, and the antenna diodes that go in after it
+# load the long read-data wires across the north strip. The ECO repairs them
+# on extracted parasitics to 0.1 ns, so the top enters detailed routing from
+# -0.25 ns of setup; hold must be met, as in the partition.
+set route_entry_setup -0.25
+set route_entry_hold 0.0
