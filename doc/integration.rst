@@ -3,15 +3,47 @@ Integration notes
 =================
 
 We hand the precoder over as one hard block, ``thp_top``, with its four
-``thp_partition`` instances inside. Its outline is 1,950.24 x 4,142.88 um. It
-uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its grid, and
-leaves TopMetal2 to the chip. The distribution-point SoC places four of these
-blocks, one per bonded group.
+``thp_partition`` instances inside. The distribution-point SoC places four of
+these blocks, one per bonded group. The block uses Metal1 to Metal5 for
+signals and Metal5 and TopMetal1 for its grid, and leaves TopMetal2 to the
+chip. It draws no TopMetal2 shape.
+
+Outline
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - value
+   * - outline
+     - 1,950.24 x 4,324.32 um (8,433,462 um2), origin at the lower left
+       corner, placed in R0 or MX (the reserved tracks then stay on the
+       chip's grid, see below)
+   * - partitions
+     - ``u_partition0`` to ``u_partition3`` from north to south, each
+       1,617.6 x 1,013.04 um at x = 151.2 um, y = 3,160.08, 2,116.80,
+       1,073.52 and 30.24 um, channels of 30.24 um between them
+   * - columns
+     - west 151.2 um (distributor, clock trunks, buses to the partitions),
+       east 181.44 um (merge, power monitor), north strip 151.2 um (AHB-Lite
+       slave), south channel 30.24 um (scan wires)
+   * - keep-outs
+     - none beyond the outline. The LEF obstructs Metal1 to Metal5 over the
+       whole block except the reserved Metal5 tracks, and TopMetal1 only at
+       the supply pins. The chip needs no halo round the block beyond its own
+       spacing rules.
 
 Hand-off views
 ==============
 
-The Makefile builds every view from a clean checkout.
+``make handoff`` builds every view into ``build/handoff/`` from the final
+databases of both levels, with a manifest of sizes and SHA-256 checksums.
+``make handoff-check`` holds the views together (the same pins with the same
+directions and widths in the LEF, every Liberty, the netlist and the pin
+order file, the LEF's size equal to the die, every Liberty loading in
+OpenSTA).
 
 .. list-table::
    :header-rows: 1
@@ -20,101 +52,112 @@ The Makefile builds every view from a clean checkout.
    * - view
      - contents
    * - GDS
-     - full layout of ``thp_top`` with the partitions and SRAMs merged
+     - ``thp_top`` with the partitions and SRAMs merged in (one file), and
+       ``thp_partition`` alone
    * - LEF
-     - abstract with outline, signal pins, supply pins on TopMetal1 and
-       routing obstructions
+     - abstract of ``thp_top``: outline, signal pins with their layers,
+       TopMetal1 supply pins, obstructions on Metal1 to Metal5 that leave the
+       reserved Metal5 tracks open
    * - Liberty
-     - timing model of ``thp_top`` at the slow (1.08 V, 125 C) and fast
-       corners, including the ``clk`` insertion delay
-   * - netlist
-     - Verilog netlist of ``thp_top`` and ``thp_partition``, scan stitched
+     - timing models of ``thp_top`` at the slow (1.08 V, 125 C), typical
+       (1.2 V, 25 C) and fast (1.32 V, -40 C) corners, each written in a
+       session with that corner alone, with the clock insertion delay to the
+       registers, without derates and without a driving cell on the ports
+   * - netlists
+     - Verilog gate netlists of ``thp_top`` and ``thp_partition``, scan
+       stitched
    * - SPEF
-     - parasitics of both levels
+     - parasitics of both levels at each corner
    * - SDC
-     - constraints for the ``func`` and ``shift`` modes
+     - ``func`` and ``shift`` constraints of ``thp_top`` written out by
+       OpenSTA, with every port delay and exception as plain values. Port
+       delays refer to one register's clock pin by ``-reference_pin``, so
+       they follow the clock tree at every corner.
+   * - pin order
+     - one file from the final database: pin, direction, edge, layer, offset
+       along the edge and order
    * - rule set
-     - the three generated layout rules and the rule reports of both levels
+     - the generated manufacturability rules with their generator, and the
+       final rule reports of both levels
 
 Pins
 ====
 
-Pins are grouped by interface. On the west and east edges bits run from south
-to north, and on the north and south edges from west to east. The stream groups
-are centred on y = 2,252.88 um, the middle of the partition stack, next to the
-distributor and the merge. Exact positions and layers are in the LEF.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 88
-
-   * - edge
-     - pins, in order
-   * - west
-     - ``s_axis_tdata[0]`` to ``[95]``, ``s_axis_tuser[0]`` to ``[15]``,
-       ``s_axis_tvalid``, ``rst_n``, ``clk``
-   * - east
-     - ``m_axis_tdata[0]`` to ``[95]``, ``m_axis_tuser[0]`` to ``[15]``,
-       ``m_axis_tvalid``
-   * - north
-     - ``hclk``, ``hresetn``, ``ahb_hsel``, ``ahb_haddr[0]`` to ``[11]``,
-       ``ahb_htrans[0]`` to ``[1]``, ``ahb_hwrite``, ``ahb_hsize[0]`` to
-       ``[2]``, ``ahb_hready``, ``ahb_hwdata[0]`` to ``[31]``,
-       ``ahb_hrdata[0]`` to ``[31]``, ``ahb_hreadyout``, ``ahb_hresp``,
-       ``irq``
-   * - south
-     - ``test_mode``, ``scan_enable``, ``scan_in[0]`` to ``[19]``,
-       ``scan_out[0]`` to ``[19]``
-
-The tables below give every signal pin in its order along each edge, with its
-layer and the offset of its centre from the block's origin.
-``make pin-order-table`` writes them from the hand-off's pin order file, which
-is taken from the final database.
+Pins are grouped by interface: the input stream on the west edge, the output
+stream on the east edge, both within 250 um of mid-height (y = 2,162.16 um),
+the AHB-Lite slave on the north edge and scan on the south edge. The order
+along each edge follows the final placement of the pins, not the bit order.
+The table is written from the hand-off's pin order file by
+``make pin-order-table``.
 
 .. include:: pin_order.inc
 
-The port budgets assume an ``sg13g2_buf_4`` driver and 20 fF of load at each
-pin. Inputs on the west edge may arrive up to 3.8 ns after ``clk``, outputs on
-the east edge are needed 3.4 ns before the next edge, and the AHB-Lite ports
-take 5.0 ns each way, all counted from the mean clock arrival at the block's
-registers.
+Port budgets
+============
+
+Budgets count from the mean clock arrival at the block's registers, with an
+``sg13g2_buf_4`` driver and 20 fF of load at each pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 28 28
+
+   * - ports
+     - clock
+     - ``func``
+     - ``shift``
+   * - ``s_axis_*``
+     - ``clk``
+     - input 3.8 ns after the edge
+     - 25% of 40 ns
+   * - ``m_axis_*``
+     - ``clk``
+     - output needed 3.4 ns before the edge
+     - 25% of 40 ns
+   * - ``ahb_*``, ``irq``
+     - ``hclk``
+     - 5.0 ns each way
+     - 25% of 40 ns
+   * - ``scan_*``, ``test_mode``
+     - ``clk`` (``scan_*[19]`` on ``hclk``)
+     - 25% of the period
+     - 25% of 40 ns
 
 Reserved Metal5 tracks
 ======================
 
 The block remakes the Metal5 tracks at the LEF pitch of 0.42 um from its
 origin, and keeps one track in four free of block wires over the whole
-outline: the tracks at y = 1.68 m um (m an integer) from the block's origin.
-The block's height is 11,016 tracks. To route on them, the chip places the
-block with its origin on its 0.42 um Metal5 track grid, at a phase that
-makes these tracks its own. The block's Metal5 straps are at most 1.0 um wide
-and lie midway between reserved tracks, so a minimum-width wire on a reserved
-track keeps its spacing to them.
+outline: the tracks at y = 1.68 m um (m an integer) from the block's origin,
+one in four of the 10,296 tracks over its height. To route on them, the
+chip places the block with its origin on its 0.42 um Metal5 track grid, at a
+phase that makes these tracks its own. The block's Metal5 straps are at most
+1.0 um wide and lie midway between reserved tracks, so a minimum-width wire on
+a reserved track keeps its spacing to them.
 
 Supply
 ======
 
 The block has one VDD and one VSS. The SRAMs' VDD! and VDDARRAY! are joined to
 VDD inside the block. The supply pins are the block's TopMetal1 straps, which
-run north to south over the full height. The chip's TopMetal2 straps, which run
-east to west, should cross them with TopVia2 at every crossing:
+run north to south over the full height. The chip's TopMetal2 straps, which
+run east to west, must cross them with TopVia2 at least at these heights from
+the block's origin, where the block's IR drop was measured:
 
-* one VDD and VSS pair over the middle of each partition (y = 3,507.84,
-  2,509.92, 1,512.0 and 514.08 um from the block's origin, a pitch of
-  997.92 um), where the datapath draws most of the current;
-* one pair over the middle of the north strip (y = 4,067.28 um);
-* further pairs at an even pitch as the chip's grid needs.
+* one VDD and VSS pair over the middle of each partition (y = 3,666.60,
+  2,623.32, 1,580.04 and 536.76 um, a pitch of 1,043.28 um), where the
+  datapath draws most of the current;
+* one pair over the middle of the north strip (y = 4,248.72 um).
 
-The block's IR drop is signed off with feed points at exactly these five
-heights on every TopMetal1 strap, and the partition's with one height at its
-middle.
+Further pairs at an even pitch may be added as the chip's grid needs. The
+chip's TopMetal2 lines wider than 5 um that run side by side for more than
+50 um need 5 um of spacing (the kit's TM2.bR), straps and rings included.
 
-TopMetal2 lines wider than 5 um that run side by side for more than 50 um need
-5 um of spacing (the kit's TM2.bR), including power straps and rings.
-
-The block meets 3% static IR drop per rail (2% in the partitions, 1% at the
-top), measured with its TopMetal1 pins held at the supply. Any drop in the
-chip's TopMetal2 straps comes on top of that and belongs to the chip's budget.
+The specification allows 3% of static IR drop per rail, shared as 2% in the
+partition and 1% at the top, each measured with its own TopMetal1 pins held
+at the supply at the feed points above. The measured drops are in the README
+(targets table). Any drop in the chip's TopMetal2 straps comes on top of
+that and belongs to the chip's budget.
 
 Clocks and resets
 =================
@@ -126,9 +169,11 @@ Clocks and resets
    * - signal
      - what the chip provides
    * - ``clk``
-     - 117.5 MHz in ``func``, 25 MHz in ``shift``. The Liberty model includes
-       the insertion delay to the registers (at most 5.1 ns), against which
-       the chip balances its tree. Skew inside the block is at most 0.6 ns.
+     - 117.5 MHz in ``func``, 25 MHz in ``shift``. The Liberty model holds
+       the insertion delay to the registers, against which the chip balances
+       its tree. The specification allows 5.1 ns of insertion delay and
+       0.6 ns of skew over all levels; the measured figures are in the
+       README (targets table).
    * - ``hclk``
      - 100 MHz in ``func``, asynchronous to ``clk``, and 25 MHz in ``shift``.
    * - ``rst_n``
@@ -141,33 +186,72 @@ Clocks and resets
 
 Both clocks must run during either reset, and the resets may be asserted
 together or alone, in any order. Each is synchronized inside the block, so the
-chip needs no synchronizer for them.
+chip needs no synchronizer for them. The interface notes (section Resets at
+the ports) give what each reset does at the ports.
 
 Scan
 ====
 
-There are 20 scan chains of about 1,000 flops, each in one clock domain.
-The chain lengths are in the scan report of the hand-off.
+There are 20 scan chains, each in one clock domain. ``scan_out`` uses the
+same numbering as ``scan_in``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 50
+   :widths: 25 15 30 30
 
    * - chains
      - clock
      - logic
+     - flops per chain
    * - ``scan_in[4p+3:4p]``
      - ``clk``
      - partition p (p = 0 to 3)
+     - 583
    * - ``scan_in[18:16]``
      - ``clk``
      - top
+     - 749, 750, 750
    * - ``scan_in[19]``
      - ``hclk``
      - top
+     - 618
 
-``scan_out`` uses the same numbering. In ``shift`` mode ``scan_enable`` and
-``test_mode`` are 1 and both clocks run at 40 ns, with every scan port budgeted
-at 25% of the period. In ``func`` mode the chip ties ``scan_enable`` and
-``test_mode`` to 0. ``test_mode`` bypasses the reset synchronizers, so the
-resets act directly while it is 1.
+In ``shift`` mode ``scan_enable`` and ``test_mode`` are 1 and both clocks run
+at 40 ns, so a load of the longest chain takes 750 x 40 ns = 30 us. In
+``func`` mode the chip ties ``scan_enable`` and ``test_mode`` to 0.
+``test_mode`` bypasses the reset synchronizers, so the resets act directly
+while it is 1.
+
+Coefficient commit
+==================
+
+Firmware loads one tone's coefficients in service, without stopping the
+streams:
+
+#. Read STATUS (0x004) and wait while COMMIT_PENDING (bit 0) is 1.
+#. Write STAGE0 to STAGE9 (0x040 to 0x064) with the tone's coefficient set,
+   bits 32w+31:32w in STAGEw.
+#. Write COMMIT (0x068) with the tone index in bits 10:0.
+#. Wait for COMMIT_PENDING to fall before the next tone. A write that gets
+   ERROR (a commit still pending, or the main domain in reset) changed
+   nothing and is repeated.
+
+The tone keeps its whole old set until the commit lands. The register map,
+when a commit lands against the tones in flight and the races between
+requests are in the interface notes (sections Registers and Requests that
+meet).
+
+Models and caveats
+==================
+
+* The SRAM's fast view is the only one the kit ships at 1.32 V, and it is
+  characterised at -55 C, while the fast corner is -40 C. Hold at the fast
+  corner on the SRAM pins and from A_DOUT rests on it.
+* The partitions' timing views hold their clock insertion as scalar clock
+  tree arcs, written from an ideal clock edge. The top balances against
+  them, and the flat figures on sign-off's parasitics are in the README.
+* The Liberty models of ``thp_top`` carry no derates: the chip applies its
+  own OCV.
+* The hand-off SDC is written from the block's working constraints, which
+  source sign-off's helper for the mean clock arrival. The written files do
+  not need it.

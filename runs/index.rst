@@ -113,3 +113,39 @@ routing overflow where a trial was run. DRC is not run before routing.
      - 0
      - 0
      - 422,997
+   * - Top clock trial 1: own trunks, one tap per gate
+     - thp_top
+     - global route
+     - +0.106
+     - 0
+     - +0.048
+     - 0
+     - not run
+     - 
+   * - Top clock trial 2: gated groups behind a buffer on each gate
+     - thp_top
+     - global route
+     - +0.084
+     - 0
+     - +0.049
+     - 0
+     - not run
+     - 
+   * - Top clock trial 4: full run on the 53% partition
+     - thp_top
+     - sign-off, part (FAIL)
+     - -0.020
+     - -0.020
+     - +0.012
+     - 0
+     - not run
+     - 412,943
+   * - Partition on the 53% outline
+     - thp_partition
+     - sign-off (PASS)
+     - +0.113
+     - 0
+     - +0.009
+     - 0
+     - 0
+     - 378,180

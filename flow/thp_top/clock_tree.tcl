@@ -245,6 +245,17 @@ proc group_window {group arrivals index} {
   return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
+# Middle latency of each partition's registers at the slow corner.
+proc partition_middles {partition_groups} {
+  set arrivals [register_arrivals]
+  set middles {}
+  foreach {group driver} $partition_groups {
+    lassign [group_window $group $arrivals 0] early late
+    lappend middles [expr {($early + $late) / 2.0}]
+  }
+  return $middles
+}
+
 # Delay cells ahead of a cell's clock input: the input is moved to the end
 # of a new chain that starts on its old net.
 proc insert_clock_delay {inst pin_name cells prefix} {
@@ -514,39 +525,40 @@ proc build_clock_tree {} {
 
   # PARTITION TRIM
   # Each partition's registers span 0.45 ns of their own, so the four
-  # partitions must meet more closely than half a delay cell. The size of
-  # each partition's pin buffer is chosen to bring its middle nearest the
-  # mean of the four. The pin buffer drives a single input 20 um away, so
-  # even the smallest keeps the pin's slew low.
+  # partitions must meet more closely than half a delay cell. They are
+  # brought to the latest of them: first by one more delay cell where that
+  # comes nearer, then by the size of the partition's pin buffer. The pin
+  # buffer drives a single input 20 um away, so even the smallest keeps the
+  # pin's slew low.
   set partition_groups {}
   foreach group $groups driver $drivers {
     if {[dict get $group kind] eq "partition"} {
       lappend partition_groups $group $driver
     }
   }
-  set arrivals [register_arrivals]
-  set middles {}
-  foreach {group driver} $partition_groups {
-    lassign [group_window $group $arrivals 0] early late
-    lappend middles [expr {($early + $late) / 2.0}]
+  set middles [partition_middles $partition_groups]
+  set reference [tcl::mathfunc::max {*}$middles]
+  foreach {group driver} $partition_groups middle $middles {
+    if {$reference - $middle > $step / 2} {
+      insert_clock_delay $driver A 1 clock_delay_[$driver getName]_trim
+    }
   }
-  set mean 0.0
-  foreach middle $middles {
-    set mean [expr {$mean + $middle / [llength $middles]}]
-  }
+  set middles [partition_middles $partition_groups]
+  set reference [tcl::mathfunc::max {*}$middles]
   foreach {group driver} $partition_groups {
     set best ""
     foreach master {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2} {
       $driver swapMaster [[ord::get_db] findMaster $master]
       lassign [group_window $group [register_arrivals] 0] early late
-      set error [expr {abs(($early + $late) / 2.0 - $mean)}]
+      set error [expr {abs(($early + $late) / 2.0 - $reference)}]
       if {$best eq "" || $error < $best_error} {
         set best $master
         set best_error $error
       }
     }
     $driver swapMaster [[ord::get_db] findMaster $best]
-    utl::info FLW 69 [format "%s pin buffer %s, %.3f ns from the mean" [dict get $group name] $best $best_error]
+    utl::info FLW 69 [format "%s pin buffer %s, %.3f ns from the latest partition" \
+      [dict get $group name] $best $best_error]
   }
 
   # REPORT
