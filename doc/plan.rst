@@ -816,6 +816,90 @@ most two partitions' line buses (2 x 97 = 194 wires) side by side. It is
 overflowed at the merge (548 and 51 times), and 12 steps left none. The north strip holds the AHB slave, the staging
 registers and the crossings. Scan pins are on the south edge.
 
+Cell count
+----------
+
+The requirements estimate 19,000 cells a partition, 14,000 at the top and
+about 90,000 as placed in all. ``make cell-counts-LEVEL`` counts the cells of
+each unit at synthesis (the floorplan's database, after ABC's buffers are
+removed and with one tie cell per tied pin), placement and routing, and the
+cells that the flow adds by their origin. Gates whose names carry no unit are
+counted with the unit of the registers they feed.
+
+.. list-table:: Partition cells (run Partition on the 53% outline)
+   :header-rows: 1
+   :widths: 34 16 16 16 18
+
+   * - unit or origin
+     - synthesised
+     - placed
+     - routed
+     - routed um2
+   * - ``u_schedule`` (three complex multipliers and the gain multiplier)
+     - 14,021
+     - 14,021
+     - 14,021
+     - 168,496
+   * - ``u_combine``
+     - 3,291
+     - 3,292
+     - 3,292
+     - 64,859
+   * - ``u_store``
+     - 878
+     - 879
+     - 879
+     - 54,229
+   * - ``u_precoder``
+     - 833
+     - 831
+     - 831
+     - 14,435
+   * - partition top and ``u_port_gate``
+     - 73
+     - 73
+     - 73
+     - 4,609
+   * - clock tree
+     - 0
+     - 0
+     - 1,072
+     - 26,287
+   * - repair, hold, port and scan buffers
+     - 0
+     - 2,749
+     - 3,658
+     - 39,171
+   * - tie cells
+     - 3,016
+     - 795
+     - 795
+     - 5,770
+   * - antenna diodes
+     - 0
+     - 0
+     - 59
+     - 321
+   * - total
+     - 22,112
+     - 22,640
+     - 24,680
+     - 378,177
+
+The partition's logic is 19,096 cells at every stage, on the estimate with
+``CMUL_COUNT`` = 3. Synthesis writes 20,363 cells, 1,265 of them ABC buffers
+that the floorplan removes. Routing adds 5,584 cells (19% of the routed
+area): the clock tree, buffers from the repairs after placement, the tree and
+routing, hold buffers, and antenna diodes, while the tie cells are shared
+eight to a cell within 20 um.
+
+The top's logic is 15,450 cells, 10% over its estimate, of which the power
+monitor alone takes 9,127 (the three lines' energy sums and cross products).
+Four partitions and the top give 4 x 19,096 + 15,450 = 91,834 logic cells
+against the estimate of 90,000; the routed count, 123,344 (4 x 24,680 + 24,624), adds the
+cells of the flow listed above. Neither level was padded or cut to meet an
+estimate.
+
 Power grid and layout rules
 ===========================
 

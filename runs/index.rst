@@ -149,3 +149,12 @@ routing overflow where a trial was run. DRC is not run before routing.
      - 0
      - 0
      - 378,180
+   * - Top closure on the designed clock tree
+     - thp_top
+     - sign-off (FAIL, slack alone)
+     - -0.016
+     - -0.016
+     - +0.019
+     - 0
+     - 0
+     - 412,703

@@ -116,3 +116,8 @@ and gave -0.134 ns at global route, so the route stage refused to start. The
 worst path was the same multiplier path as in the ECO finding, launched
 0.30 ns late and captured early by the partition's own tree. The partition
 keeps less than 0.15 ns of margin at global route on that path.
+
+.. image:: images/partition_53_final.png
+   :width: 360
+
+The routed partition on the 53% outline.

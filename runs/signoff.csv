@@ -19,16 +19,16 @@ thp_top,bench_latency_cycles,22
 thp_top,bench_throughput_mtps,117.509
 thp_top,bench_workload_end_ns,543929
 thp_top,bench_workload_start_ns,473475
-thp_top,cell_area_um2,422997
-thp_top,core_area_um2,7.95232e+06
-thp_top,die_area_um2,8.07961e+06
-thp_top,excepted_endpoints,3654
+thp_top,cell_area_um2,412703
+thp_top,core_area_um2,8.30251e+06
+thp_top,die_area_um2,8.43346e+06
+thp_top,excepted_endpoints,3660
 thp_top,exceptions,27
-thp_top,hold_slack_ns,-0.016906
+thp_top,hold_slack_ns,0.019299
 thp_top,max_delays_ns,58.51
 thp_top,period_ns,8.51
-thp_top,power_mw,163.318
-thp_top,setup_slack_ns,-0.101535
+thp_top,power_mw,160.675
+thp_top,setup_slack_ns,-0.016495
 thp_top,synth_cells,16540
-thp_top,timed_endpoints,14056
-thp_top,wire_length_um,2.63043e+06
+thp_top,timed_endpoints,14059
+thp_top,wire_length_um,2.621e+06
