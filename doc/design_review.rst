@@ -187,9 +187,11 @@ stock tree after the first routed pass.
        branch after routing breaks 0.6 ns.
      - medium
      - The flat skew is measured again at every corner on the routed
-       design by the clock-tree script, which fails above 0.6 ns. A second,
-       smaller delay cell for a finer step was not added, since the
-       step's error showed as 0.05 ns in the trials.
+       design by the clock-tree script, which fails above 0.6 ns. After the
+       delay cells, a partition more than half a cell early gets one more,
+       and each partition's pin buffer is sized to bring it nearest the
+       latest partition. The routed top measured 0.565 ns (record Top
+       closure on the designed clock tree), so the margin stays small.
      - ``make clock-tree``, top clock group report
    * - g
      - Nothing controls the fast-corner skew. If cell delays fall to half at
@@ -199,8 +201,9 @@ stock tree after the first routed pass.
      - medium
      - The clock group report gives every group's window at the fast
        corner beside the slow one in the same run, and the clock-tree
-       script measures slow, typical and fast. The first trial gave
-       0.18 ns at the fast corner.
+       script measures slow, typical and fast. The routed top measured
+       0.244 ns at the fast corner (record Top closure on the designed
+       clock tree).
      - ``make clock-tree``, top clock group report
    * - h
      - Where a gate's delay goes was undefined. Padding the gate's own tap
