@@ -151,7 +151,7 @@ routing overflow where a trial was run. DRC is not run before routing.
      - 378,180
    * - Top closure on the designed clock tree
      - thp_top
-     - sign-off (FAIL, slack alone)
+     - sign-off (OPEN, slack)
      - -0.016
      - -0.016
      - +0.019

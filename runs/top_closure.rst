@@ -64,7 +64,7 @@ Stages
      - -0.016
      - +0.019
      - 
-     - SIGNOFF FAIL on slack alone, 30 checks pass
+     - SIGNOFF OPEN, slack alone open, 31 checks pass
 
 Sign-off
 --------
@@ -81,8 +81,12 @@ Sign-off
 Port skew 0.299 ns (at most 0.5), clock-pin slew 115.6 ps at the typical
 corner (at most 150), IR drop 0.403% (4.84 mV, at most 1%), 160.7 mW, mutants
 28 of 30 and 20 of 20 in control. The row ``thp_top:slack`` went into the
-pending list while the run was under way, so the verdict reads FAIL where the
-list now makes it OPEN.
+pending list while the run was under way, so the verdict read FAIL. A second
+whole run on the same databases, with the list as committed, gave:
+
+::
+
+   SIGNOFF OPEN thp_top (not signed off): 31 passed; open: slack; not applicable: frozen, faults
 
 Port skew and clock-pin slew, which failed the first pass (0.611 ns and
 225 ps), pass. The one miss is the AHB read path:
