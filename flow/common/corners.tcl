@@ -20,9 +20,37 @@ proc open_routed_stage {odb} {
   read_corner_libraries
   read_db $build/$odb
   set ::clock_tree_built 1
-  read_constraints $::env(FLOW_SDC)
   apply_wire_rc {slow fast}
   apply_clock_layers
+  read_constraints $::env(FLOW_SDC)
+}
+
+# PARASITICS AND PORT BUDGETS
+# The SDC puts each port budget at the register nearest the mean clock
+# arrival, as measured when the SDC is read, and sign-off reads it after the
+# SPEF. Read before any parasitics, the top's flow took a register whose
+# arrival lay 0.13 ns after the slow corner's mean, and its ECO saw 0.13 ns
+# more slack at ahb_hrdata[31] than sign-off did. The SDC is therefore read
+# again each time the stage's parasitics change their source: placement or
+# global route estimates, or the SPEF files PREFIX_CORNER.spef. A stage
+# opens with no estimate: a placement estimate taken before the partitions'
+# edge diodes went in stopped the top's repair after global routing on an
+# inconsistent parasitics state (EST-0104).
+proc read_parasitics {source} {
+  switch -- $source {
+    placement {
+      estimate_parasitics -placement
+    }
+    global_routing {
+      estimate_parasitics -global_routing
+    }
+    default {
+      foreach corner {slow fast} {
+        read_spef -corner $corner ${source}_$corner.spef
+      }
+    }
+  }
+  read_constraints $::env(FLOW_SDC)
 }
 
 # CLOCK LAYERS
@@ -139,8 +167,16 @@ proc uncover_reserved_tracks {} {
 
 # DETAILED ROUTE
 # The layer range comes from set_routing_layers: Metal1 carries pins only.
+# The trunk nets come routed and fixed from the global route stage. One
+# without a wire would be routed here with the signals, down to Metal2, so
+# it stops the stage.
 proc route_detail {report} {
   global build
+  foreach net [trunk_nets] {
+    if {[$net getWire] eq "NULL"} {
+      utl::error FLW 33 "trunk net [$net getName] has no wire before detailed routing"
+    }
+  }
   detailed_route -output_drc $build/reports/$report.rpt -verbose 1
 }
 
@@ -156,7 +192,17 @@ proc repair_routed_antennas {fill_cells report} {
     foreach inst [$block getInsts] {
       dict set placed [$inst getName] [$inst getPlacementStatus]
     }
+    # After a detailed route in the same session the repair took the wires
+    # off two trunk nets and gave them no diode. The trunk nets are marked
+    # special while it runs, which it leaves alone.
+    set trunks [trunk_nets]
+    foreach net $trunks {
+      $net setSpecial
+    }
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+    foreach net $trunks {
+      $net clearSpecial
+    }
     # The new diodes alone are legalised again with the rule padding, which
     # the repair does not apply.
     foreach inst [$block getInsts] {
@@ -183,7 +229,5 @@ proc extract_corner_parasitics {odb prefix} {
   global flow_dir
   exec env EXTRACT_ODB=$odb EXTRACT_PREFIX=$prefix openroad -no_init -no_splash -exit \
     $flow_dir/common/extract.tcl >@ stdout 2>@ stderr
-  foreach corner {slow fast} {
-    read_spef -corner $corner ${prefix}_$corner.spef
-  }
+  read_parasitics $prefix
 }

@@ -201,11 +201,11 @@ close $split_report
 global_connect
 
 # TIMING AFTER THE TREE
-# Port budgets now count from the registers' mean clock arrival.
+# Port budgets now count from the registers' mean clock arrival, measured
+# on the parasitics that the repair works with.
 set ::clock_tree_built 1
-read_constraints $::env(FLOW_SDC)
 detailed_placement
-estimate_parasitics -placement
+read_parasitics placement
 
 # REPAIR
 # Slew first, for the clock gates that the tree builder moved to their

@@ -56,20 +56,200 @@ if {[info exists partition_master]} {
   utl::info FLW 45 "$diodes diodes at the partitions' edges"
 }
 
-# GLOBAL ROUTE
-global_route -congestion_iterations 50 -verbose \
-  -congestion_report_file $build/reports/congestion.rpt
-
 # TRUNK CELLS
+# The trunk nets are detailed-routed at the end of this stage on the trunk
+# layers alone, with a via stack at each pin, so every trunk pin needs a
+# track of the lower trunk layer above it that the supply straps leave free
+# at the trunk rule's spacing. In the first routed pass 117 trunk cells had
+# a pin without one. Such a cell steps along its row to the nearest sites,
+# one site clear of other trunk cells, where every trunk pin of it has a
+# free track.
+proc trunk_pin_free {iterm dx access} {
+  dict with access {
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer rect
+      if {[$layer getRoutingLevel] >= $level} {
+        return 1
+      }
+      set x0 [expr {[$rect xMin] + $dx}]
+      set first [expr {$offset + int(ceil(double($x0 - $offset) / $pitch)) * $pitch}]
+      for {set x $first} {$x <= [$rect xMax] + $dx} {incr x $pitch} {
+        set free 1
+        foreach strap $straps {
+          lassign $strap sx0 sy0 sx1 sy1
+          if {$sy0 <= [$rect yMax] && [$rect yMin] <= $sy1 && $x > $sx0 - $clearance && $x < $sx1 + $clearance} {
+            set free 0
+            break
+          }
+        }
+        if {$free} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+set block [ord::get_db_block]
+set trunk_layer [[ord::get_db_tech] findLayer [lindex $rules_trunk_layers 0]]
+set spacing [$trunk_layer getSpacing]
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+if {$trunk_rule ne "NULL" && [$trunk_rule getLayerRule $trunk_layer] ne "NULL"} {
+  set spacing [expr {max($spacing, [[$trunk_rule getLayerRule $trunk_layer] getSpacing])}]
+}
+set straps {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $trunk_layer} {
+        lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+set access [dict create level [$trunk_layer getRoutingLevel] pitch [$trunk_layer getPitch] offset 0 \
+  clearance [expr {$spacing + [$trunk_layer getWidth] / 2}] straps $straps]
+foreach grid [$block getTrackGrids] {
+  if {[$grid getTechLayer] eq $trunk_layer} {
+    dict set access offset [lindex [$grid getGridX] 0]
+  }
+}
+
+set trunks [trunk_nets]
+set trunk_pins [dict create]
+foreach net $trunks {
+  foreach iterm [$net getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      dict lappend trunk_pins [$iterm getInst] $iterm
+    }
+  }
+}
+set taken [dict create]
+dict for {inst iterms} $trunk_pins {
+  set box [$inst getBBox]
+  dict lappend taken [$box yMin] [list $inst [$box xMin] [$box xMax]]
+}
+set rows [dict create]
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  dict lappend rows [$row_box yMin] [list [$row_box xMin] [$row_box xMax] [$row getOrient]]
+}
+set site [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+# Candidate steps, nearest first: up to 40 sites along the row, and the
+# same in the three rows above and below. In the partition's first run with
+# this stage a root delay buffer sat between two tree buffers that left it
+# no site in its own row.
+set steps {}
+for {set row_step -3} {$row_step <= 3} {incr row_step} {
+  for {set site_step -40} {$site_step <= 40} {incr site_step} {
+    if {$row_step == 0 && $site_step == 0} {
+      continue
+    }
+    set dx [expr {$site_step * $site}]
+    set dy [expr {$row_step * $row_height}]
+    lappend steps [list [expr {abs($dx) + abs($dy)}] $dx $dy]
+  }
+}
+set steps [lsort -integer -index 0 $steps]
+
+set moved 0
+dict for {inst iterms} $trunk_pins {
+  set blocked 0
+  foreach iterm $iterms {
+    if {![trunk_pin_free $iterm 0 $access]} {
+      set blocked 1
+    }
+  }
+  if {!$blocked} {
+    continue
+  }
+  # The box follows the cell, so its corners are read before any move.
+  set box [$inst getBBox]
+  set box_x0 [$box xMin]
+  set box_x1 [$box xMax]
+  set row_y [$box yMin]
+  set found ""
+  foreach step $steps {
+    lassign $step - dx dy
+    set x0 [expr {$box_x0 + $dx}]
+    set x1 [expr {$box_x1 + $dx}]
+    set y [expr {$row_y + $dy}]
+    if {![dict exists $rows $y]} {
+      continue
+    }
+    set orient ""
+    foreach row [dict get $rows $y] {
+      lassign $row row_x0 row_x1 row_orient
+      if {$row_x0 <= $x0 && $x1 <= $row_x1} {
+        set orient $row_orient
+        break
+      }
+    }
+    if {$orient eq ""} {
+      continue
+    }
+    set clear 1
+    if {[dict exists $taken $y]} {
+      foreach other [dict get $taken $y] {
+        lassign $other other_inst other_x0 other_x1
+        if {$other_inst ne $inst && $x0 < $other_x1 + $site && $other_x0 - $site < $x1} {
+          set clear 0
+          break
+        }
+      }
+    }
+    foreach iterm $iterms {
+      if {$clear && ![trunk_pin_free $iterm $dx $access]} {
+        set clear 0
+      }
+    }
+    if {$clear} {
+      set found [list $dx $dy $orient]
+      break
+    }
+  }
+  if {$found eq ""} {
+    utl::error FLW 46 "[plain_name $inst] has a trunk pin under a [$trunk_layer getName] strap and no free sites within 40 sites and 3 rows"
+  }
+  lassign $found dx dy orient
+  $inst setPlacementStatus PLACED
+  # The location is the origin of the cell, which a flip moves away from
+  # the corner of its box, so the box is put in place by its corner.
+  set target_x [expr {$box_x0 + $dx}]
+  set target_y [expr {$row_y + $dy}]
+  $inst setOrient $orient
+  $inst setLocation $target_x $target_y
+  set placed [$inst getBBox]
+  $inst setLocation [expr {2 * $target_x - [$placed xMin]}] [expr {2 * $target_y - [$placed yMin]}]
+  dict set taken $row_y [lmap other [dict get $taken $row_y] {
+    expr {[lindex $other 0] eq $inst ? [list "" 0 0] : $other}
+  }]
+  dict lappend taken [expr {$row_y + $dy}] [list $inst [expr {$box_x0 + $dx}] [expr {$box_x1 + $dx}]]
+  incr moved
+}
+utl::info FLW 47 "$moved trunk cells moved clear of [$trunk_layer getName] straps"
+
 # The incremental router ignores the clock layer range, so a trunk net that
 # a repair round reroutes can drop to Metal2 and Metal3. The tree's buffers
-# and gates are held in place, and no repair touches their nets.
-set trunks [trunk_nets]
+# and gates are held in place, and no repair touches their nets. Their
+# neighbours give way to the moved ones.
 foreach net $trunks {
   foreach iterm [$net getITerms] {
     [$iterm getInst] setPlacementStatus FIRM
   }
 }
+detailed_placement
+check_placement -verbose
+
+# GLOBAL ROUTE
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file $build/reports/congestion.rpt
 
 # REPAIR ON ROUTED PARASITICS
 # Each repair is legalised and its changed nets routed again, so the stage
@@ -81,7 +261,7 @@ proc reroute_repairs {} {
   global_route -end_incremental
 }
 
-estimate_parasitics -global_routing
+read_parasitics global_routing
 repair_design -slew_margin 10
 reroute_repairs
 
@@ -102,6 +282,153 @@ reroute_repairs
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
 check_placement -verbose
 check_antennas -report_file $build/reports/grt_antennas.txt
+
+# TRUNK ROUTING
+# Trunk nets are detailed-routed here, alone, with the generated rule's
+# layers as the whole range, so that each pin is reached by a via stack and
+# nothing else, and their wires are fixed for the route stage. Routed with
+# the signals, the trunks kept 3.0 mm of wire below Metal4 in the first
+# routed pass (495 pieces). The global router gives every pin a one-gcell
+# guide on Metal1 to Metal3 even with the clock layer range set, and the
+# detailed router, which prefers no layer, joined neighbouring tree buffers
+# along Metal2 and Metal3 and ran to the gcell edge before it climbed,
+# inside those guides. The signals are routed in the route stage's own
+# session: in the session of the trunk route the router slowed down about
+# a hundredfold on them.
+
+# A wire written again with every path FIXED, which the router never rips
+# up. The router writes paths, rules, points, vias and patches, and any
+# other opcode stops the stage.
+proc fix_wire {net} {
+  set wire [$net getWire]
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set steps {}
+  while {[set code [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    switch $code \
+      $::odb::dbWireDecoder_PATH {
+        set rule ""
+        if {[$decoder peek] == $::odb::dbWireDecoder_RULE} {
+          $decoder next
+          set rule [$decoder getRule]
+        }
+        lappend steps [list path [$decoder getLayer] $rule]
+      } \
+      $::odb::dbWireDecoder_POINT {
+        lappend steps [list point {*}[lrange [$decoder getPoint] 0 1]]
+      } \
+      $::odb::dbWireDecoder_POINT_EXT {
+        lappend steps [list point {*}[lrange [$decoder getPoint_ext] 0 2]]
+      } \
+      $::odb::dbWireDecoder_TECH_VIA {
+        lappend steps [list tech_via [$decoder getTechVia]]
+      } \
+      $::odb::dbWireDecoder_VIA {
+        lappend steps [list via [$decoder getVia]]
+      } \
+      $::odb::dbWireDecoder_RECT {
+        # The decoder hands a patch's offsets back by reference, which Tcl
+        # cannot take, so they are read from the wire's own data.
+        set index [$decoder getJunctionId]
+        set offsets {}
+        for {set i 0} {$i < 4} {incr i} {
+          lappend offsets [$wire getData [expr {$index + $i}]]
+        }
+        lappend steps [list rect {*}$offsets]
+      } \
+      $::odb::dbWireDecoder_ITERM {
+        lappend steps [list iterm [$decoder getITerm]]
+      } \
+      $::odb::dbWireDecoder_BTERM {
+        lappend steps [list bterm [$decoder getBTerm]]
+      } \
+      default {
+        utl::error FLW 34 "[$net getName]: wire opcode $code cannot be fixed"
+      }
+  }
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  foreach step $steps {
+    set values [lassign $step kind]
+    switch $kind {
+      path {
+        lassign $values layer rule
+        if {$rule eq ""} {
+          $encoder newPath $layer FIXED
+        } else {
+          $encoder newPath $layer FIXED $rule
+        }
+      }
+      point {
+        $encoder addPoint {*}$values
+      }
+      tech_via {
+        $encoder addTechVia {*}$values
+      }
+      via {
+        $encoder addVia {*}$values
+      }
+      rect {
+        $encoder addRect {*}$values
+      }
+      iterm {
+        $encoder addITerm {*}$values
+      }
+      bterm {
+        $encoder addBTerm {*}$values
+      }
+    }
+  }
+  $encoder end
+}
+
+# The router works only on nets with guides, so the other nets' guides are
+# taken off for the trunk route and put back after it.
+set trunks [trunk_nets]
+set trunk_ids [dict create]
+foreach net $trunks {
+  dict set trunk_ids [$net getId] 1
+}
+set held {}
+foreach net [$block getNets] {
+  if {[dict exists $trunk_ids [$net getId]]} {
+    continue
+  }
+  set guides {}
+  foreach guide [$net getGuides] {
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
+      [$guide isConnectedToTerm] [$guide isJumper]]
+  }
+  if {[llength $guides] > 0} {
+    lappend held $net $guides
+    $net clearGuides
+  }
+}
+
+set trunk_range [lindex $rules_trunk_layers 0]-[lindex $rules_trunk_layers end]
+set_routing_layers -signal $trunk_range -clock $trunk_range
+cover_reserved_tracks
+detailed_route -output_drc $build/reports/grt_trunk_drc.rpt -verbose 1
+uncover_reserved_tracks
+apply_clock_layers
+foreach {net guides} $held {
+  foreach guide $guides {
+    lassign $guide layer via_layer box congested term jumper
+    set copy [odb::dbGuide_create $net $layer $via_layer $box $congested]
+    $copy setIsConnectedToTerm $term
+    $copy setIsJumper $jumper
+  }
+}
+set violations [detailed_route_num_drvs]
+if {$violations > 0} {
+  utl::error FLW 35 "$violations routing violations on the trunk nets, in grt_trunk_drc.rpt"
+}
+foreach net $trunks {
+  if {[$net getWire] eq "NULL"} {
+    utl::error FLW 36 "trunk net [$net getName] has no wire after its detailed route"
+  }
+  fix_wire $net
+}
 
 # SUPPLY PINS
 global_connect

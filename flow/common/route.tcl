@@ -17,7 +17,7 @@ if {![info exists route_entry_setup]} {
   set route_entry_setup -0.1
   set route_entry_hold 0.0
 }
-estimate_parasitics -global_routing
+read_parasitics global_routing
 set setup_slack [sta::worst_slack -max -corner slow]
 set hold_slack [sta::worst_slack -min -corner fast]
 if {$setup_slack < $route_entry_setup || $hold_slack < $route_entry_hold} {

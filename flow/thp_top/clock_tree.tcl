@@ -483,7 +483,7 @@ proc build_clock_tree {} {
   # that every register group needs goes ahead of the register root, where
   # the paths between the top's registers share it.
   set ::clock_tree_built 1
-  read_constraints $::env(FLOW_SDC)
+  read_parasitics placement
   set step 0.12
   for {set pass 1} {$pass <= 3} {incr pass} {
     set arrivals [register_arrivals]
