@@ -49,9 +49,18 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
   }
+  # Each net's pins by name: a pin swap keeps every cell and every count
+  # but moves nets between pins. In one partition run a round that only
+  # swapped pins rerouted nothing, and the next round stopped on a global
+  # route that no longer reached the net's pins (RSZ-0074).
+  proc net_pin_names {net} {
+    lsort [lmap iterm [$net getITerms] {
+      string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+    }]
+  }
   set net_pins [dict create]
   foreach net [$block getNets] {
-    dict set net_pins [$net getName] [llength [$net getITerms]]
+    dict set net_pins [$net getName] [net_pin_names $net]
   }
 
   # REPAIR
@@ -110,7 +119,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
   foreach net [$block getNets] {
     set name [$net getName]
-    if {![$net isSpecial] && (![dict exists $net_pins $name] || [dict get $net_pins $name] != [llength [$net getITerms]])} {
+    if {![$net isSpecial] && (![dict exists $net_pins $name] || [dict get $net_pins $name] ne [net_pin_names $net])} {
       dict set touched $name $net
     }
   }
