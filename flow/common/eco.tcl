@@ -82,7 +82,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
   set_dont_use [get_lib_cells sg13g2_buf_1]
   repair_design -slew_margin 10
-  repair_timing -setup -setup_margin $eco_setup_margin -verbose
+  # No pin swaps: the incremental global route kept the old route of a
+  # swapped net, and the next round's repair stopped on it (RSZ-0074, in the
+  # partition's first run at dd82eb9, with the swapped nets rerouted too).
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -verbose
   repair_timing -hold -hold_margin 0.03 -verbose
 
   # LEGALISATION OF THE CHANGED CELLS
