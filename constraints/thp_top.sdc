@@ -30,10 +30,12 @@ set_clock_uncertainty -setup $hclk_setup_uncertainty [get_clocks hclk]
 set_clock_uncertainty -hold 0.05 [get_clocks hclk]
 
 # ON-CHIP VARIATION
-set_timing_derate -early -cell_delay 0.95
-set_timing_derate -late -cell_delay 1.05
-set_timing_derate -early -net_delay 0.95
-set_timing_derate -late -net_delay 1.05
+set early_derate 0.95
+set late_derate 1.05
+set_timing_derate -early -cell_delay $early_derate
+set_timing_derate -late -cell_delay $late_derate
+set_timing_derate -early -net_delay $early_derate
+set_timing_derate -late -net_delay $late_derate
 
 # TEST CONTROLS
 if {$mode eq "func"} {
@@ -69,28 +71,56 @@ if {$mode eq "shift"} {
 set clk_scan_delay [expr {0.25 * $clk_period}]
 set hclk_scan_delay [expr {0.25 * $hclk_period}]
 
+# Budgets count from the mean clock arrival at the registers. Sign-off reads
+# this file with one corner a session, and at_mean_arrival then names the
+# register nearest that corner's mean as the reference. The flow loads the
+# slow and fast corners together, where no one register lies near both
+# means, and the compromise put the top's flow 0.13 ns off sign-off on the
+# AHB read path. In the flow's mode the delays count from the means
+# themselves instead: setup (-max) from the slow corner's mean with the late
+# derate, hold (-min) from the fast corner's with the early derate, as
+# sign-off times the reference register. On the routed top this gave
+# sign-off's slack at every port, to 10 ps, at both corners.
 source /opt/signoff/sdc.tcl
-set clk_outside [at_mean_arrival clk]
-set hclk_outside [at_mean_arrival hclk]
+if {$mode eq "flow"} {
+  set port_latency [dict create]
+  foreach clock {clk hclk} {
+    dict set port_latency $clock max [expr {$late_derate * [mean_clock_arrival $clock slow]}]
+    dict set port_latency $clock min [expr {$early_derate * [mean_clock_arrival $clock fast]}]
+  }
+} else {
+  set port_reference [dict create clk [at_mean_arrival clk] hclk [at_mean_arrival hclk]]
+}
+
+# port_delay input|output CLOCK max|min DELAY PORTS ?-add_delay?
+proc port_delay {direction clock side delay ports args} {
+  if {$::mode eq "flow"} {
+    set latency [dict get $::port_latency $clock $side]
+    set delay [expr {$direction eq "input" ? $delay + $latency : $delay - $latency}]
+    set_${direction}_delay -clock $clock -$side $delay {*}$args $ports
+  } else {
+    set_${direction}_delay {*}[dict get $::port_reference $clock] -$side $delay {*}$args $ports
+  }
+}
 
 # INPUT STREAM, WEST
 set stream_inputs [get_ports {s_axis_tvalid s_axis_tdata[*] s_axis_tuser[*]}]
-set_input_delay {*}$clk_outside -max $stream_input_delay $stream_inputs
-set_input_delay {*}$clk_outside -min 0.0 $stream_inputs
+port_delay input clk max $stream_input_delay $stream_inputs
+port_delay input clk min 0.0 $stream_inputs
 
 # OUTPUT STREAM, EAST
 set stream_outputs [get_ports {m_axis_tvalid m_axis_tdata[*] m_axis_tuser[*]}]
-set_output_delay {*}$clk_outside -max $stream_output_delay $stream_outputs
-set_output_delay {*}$clk_outside -min 0.0 $stream_outputs
+port_delay output clk max $stream_output_delay $stream_outputs
+port_delay output clk min 0.0 $stream_outputs
 
 # AHB-LITE, NORTH
 set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
-set_input_delay {*}$hclk_outside -max $ahb_delay $ahb_inputs
-set_input_delay {*}$hclk_outside -min 0.0 $ahb_inputs
+port_delay input hclk max $ahb_delay $ahb_inputs
+port_delay input hclk min 0.0 $ahb_inputs
 
 set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] irq}]
-set_output_delay {*}$hclk_outside -max $ahb_delay $ahb_outputs
-set_output_delay {*}$hclk_outside -min 0.0 $ahb_outputs
+port_delay output hclk max $ahb_delay $ahb_outputs
+port_delay output hclk min 0.0 $ahb_outputs
 
 # SCAN, SOUTH
 # Chains 0 to 18 run on clk (16 through the partitions), chain 19 on hclk.
@@ -99,21 +129,21 @@ set clk_scan_inputs [lsearch -all -inline -not -exact $clk_scan_inputs [get_port
 set clk_scan_outputs [get_ports {scan_out[*]}]
 set clk_scan_outputs [lsearch -all -inline -not -exact $clk_scan_outputs [get_ports {scan_out[19]}]]
 
-set_input_delay {*}$clk_outside -max $clk_scan_delay $clk_scan_inputs
-set_input_delay {*}$clk_outside -min 0.0 $clk_scan_inputs
-set_output_delay {*}$clk_outside -max $clk_scan_delay $clk_scan_outputs
-set_output_delay {*}$clk_outside -min 0.0 $clk_scan_outputs
+port_delay input clk max $clk_scan_delay $clk_scan_inputs
+port_delay input clk min 0.0 $clk_scan_inputs
+port_delay output clk max $clk_scan_delay $clk_scan_outputs
+port_delay output clk min 0.0 $clk_scan_outputs
 
-set_input_delay {*}$hclk_outside -max $hclk_scan_delay [get_ports {scan_in[19]}]
-set_input_delay {*}$hclk_outside -min 0.0 [get_ports {scan_in[19]}]
-set_output_delay {*}$hclk_outside -max $hclk_scan_delay [get_ports {scan_out[19]}]
-set_output_delay {*}$hclk_outside -min 0.0 [get_ports {scan_out[19]}]
+port_delay input hclk max $hclk_scan_delay [get_ports {scan_in[19]}]
+port_delay input hclk min 0.0 [get_ports {scan_in[19]}]
+port_delay output hclk max $hclk_scan_delay [get_ports {scan_out[19]}]
+port_delay output hclk min 0.0 [get_ports {scan_out[19]}]
 
 set test_inputs [get_ports {scan_enable test_mode}]
-set_input_delay {*}$clk_outside -max $clk_scan_delay $test_inputs
-set_input_delay {*}$clk_outside -min 0.0 $test_inputs
-set_input_delay {*}$hclk_outside -max $hclk_scan_delay -add_delay $test_inputs
-set_input_delay {*}$hclk_outside -min 0.0 -add_delay $test_inputs
+port_delay input clk max $clk_scan_delay $test_inputs
+port_delay input clk min 0.0 $test_inputs
+port_delay input hclk max $hclk_scan_delay $test_inputs -add_delay
+port_delay input hclk min 0.0 $test_inputs -add_delay
 
 # Only the flow times scan_enable and test_mode, which sign-off holds by case
 # analysis. They are static, with a budget against each clock, and the delay

@@ -603,7 +603,13 @@ at the slow corner, so the top's registers are clocked at about
 1.1 + 2.2 = 3.3 ns, the middle of the partitions' registers behind a path of
 about 1.1 ns to the farthest pin. That leaves 1.6 ns of the 5.1 ns limit.
 Main-clock trunks, from the root to the last buffer before the flops, use
-Metal4 and Metal5 only. ``hclk`` serves the north strip alone.
+Metal4 and Metal5 only. They are routed at the end of global routing, alone
+and on those two layers, and their wires are then fixed, so that the signal
+route and every later repair leave them as they are. A tree cell whose pin
+has no Metal4 track clear of the supply straps first steps to the nearest
+free sites. The nets from the top's pin buffers to the partitions' ``clk``
+pins end on the pins' Metal3 and are routed with the signals. ``hclk``
+serves the north strip alone.
 
 The tree builder would give the SRAMs a tree of their own, clocked well ahead
 of the flops, which costs the SRAM read path its margin. The SRAM clock pins
