@@ -62,7 +62,7 @@ if {[info exists partition_master]} {
 # track of the lower trunk layer above it that the supply straps leave free
 # at the trunk rule's spacing. In the first routed pass 117 trunk cells had
 # a pin without one. Such a cell steps along its row to the nearest sites,
-# one site clear of other trunk cells, where every trunk pin of it has a
+# two sites clear of other unmovable cells, where every trunk pin of it has a
 # free track.
 proc trunk_pin_free {iterm dx access} {
   dict with access {
@@ -128,11 +128,22 @@ foreach net $trunks {
     }
   }
 }
+# Cells that legalisation will not move: the tree cells, which are held
+# FIRM below, and fixed cells such as the taps. A moved cell keeps two sites
+# from each, since a padded clock gate needs one site of its own padding
+# beside a padded neighbour's (DPL-0011 on the top's first run with this
+# stage, at one site).
 set taken [dict create]
-dict for {inst iterms} $trunk_pins {
-  set box [$inst getBBox]
-  dict lappend taken [$box yMin] [list $inst [$box xMin] [$box xMax]]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {[dict exists $trunk_pins $inst] || [$inst getPlacementStatus] in {FIRM FIXED LOCKED COVER}} {
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list $inst [$box xMin] [$box xMax]]
+  }
 }
+set clearance_sites 2
 set rows [dict create]
 foreach row [$block getRows] {
   set row_box [$row getBBox]
@@ -198,7 +209,8 @@ dict for {inst iterms} $trunk_pins {
     if {[dict exists $taken $y]} {
       foreach other [dict get $taken $y] {
         lassign $other other_inst other_x0 other_x1
-        if {$other_inst ne $inst && $x0 < $other_x1 + $site && $other_x0 - $site < $x1} {
+        if {$other_inst ne $inst && $x0 < $other_x1 + $clearance_sites * $site &&
+            $other_x0 - $clearance_sites * $site < $x1} {
           set clear 0
           break
         }
