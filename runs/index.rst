@@ -158,3 +158,21 @@ routing overflow where a trial was run. DRC is not run before routing.
      - 0
      - 0
      - 412,703
+   * - Release run from a clean checkout (Release run)
+     - thp_partition
+     - sign-off (PASS, release)
+     - +0.125
+     - 0
+     - +0.035
+     - 0
+     - 0
+     - 378,362
+   * - Release run from a clean checkout (Release run)
+     - thp_top
+     - sign-off (PASS, release)
+     - +0.114
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 412,032

@@ -3,32 +3,32 @@ thp_partition,bench_latency_cycles,22
 thp_partition,bench_throughput_mtps,117.509
 thp_partition,bench_workload_end_ns,543929
 thp_partition,bench_workload_start_ns,473475
-thp_partition,cell_area_um2,378177
+thp_partition,cell_area_um2,378362
 thp_partition,core_area_um2,1.58204e+06
 thp_partition,die_area_um2,1.63869e+06
 thp_partition,excepted_endpoints,0
 thp_partition,exceptions,4
-thp_partition,hold_slack_ns,0.008757
+thp_partition,hold_slack_ns,0.035298
 thp_partition,period_ns,8.51
-thp_partition,power_mw,31.4664
-thp_partition,setup_slack_ns,0.113276
+thp_partition,power_mw,31.4321
+thp_partition,setup_slack_ns,0.125055
 thp_partition,synth_cells,20363
 thp_partition,timed_endpoints,11042
-thp_partition,wire_length_um,1.35294e+06
+thp_partition,wire_length_um,1.35345e+06
 thp_top,bench_latency_cycles,22
 thp_top,bench_throughput_mtps,117.509
 thp_top,bench_workload_end_ns,543929
 thp_top,bench_workload_start_ns,473475
-thp_top,cell_area_um2,412703
+thp_top,cell_area_um2,412032
 thp_top,core_area_um2,8.30251e+06
 thp_top,die_area_um2,8.43346e+06
-thp_top,excepted_endpoints,3660
+thp_top,excepted_endpoints,3680
 thp_top,exceptions,27
-thp_top,hold_slack_ns,0.019299
+thp_top,hold_slack_ns,0.044794
 thp_top,max_delays_ns,58.51
 thp_top,period_ns,8.51
-thp_top,power_mw,160.675
-thp_top,setup_slack_ns,-0.016495
+thp_top,power_mw,159.735
+thp_top,setup_slack_ns,0.114136
 thp_top,synth_cells,16540
-thp_top,timed_endpoints,14059
-thp_top,wire_length_um,2.621e+06
+thp_top,timed_endpoints,14069
+thp_top,wire_length_um,2.57702e+06
