@@ -345,7 +345,35 @@ The 12 pins are inputs of the partitions' leaf buffers on the level-1 net
    PASS cell-counts-test
 
 ``signoff-thp_top`` failed on ``record`` alone in this pass, before the
-record was renewed. SECOND_PASS
+record was renewed.
+
+With the renewed records committed (00a8314), ``make signoff`` was run once
+more in the same checkout. Every stage was up to date, and the sign-off
+command and the project's checks ran again:
+
+::
+
+   PASS signoff-thp_partition
+   PASS signoff-thp_top
+   PASS four-state
+   PASS scan-shift-thp_partition
+   PASS scan-shift-thp_top
+   PASS scan-shift-test
+   PASS rule-reports-thp_partition
+   FAIL rule-reports-thp_top
+   PASS rule-reports-test
+   PASS flat-timing
+   FAIL clock-tree
+   PASS flat-timing-test
+   PASS utilisation
+   PASS utilisation-test
+   PASS cell-counts-thp_partition
+   PASS cell-counts-thp_top
+   PASS cell-counts-test
+
+Both levels read SIGNOFF PASS (``thp_partition: 30 passed``, ``thp_top: 31
+passed``). ``make signoff`` ends failed on the top's rule report and the
+clock script, the two items in the pending list.
 
 Hand-off
 --------

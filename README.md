@@ -21,7 +21,9 @@ review of the plan in `doc/design_review.rst`.
 
 Release 1.0 (see below). Both levels are routed to GDS on the outlines that
 53% utilisation gives (partition 1,617.6 x 1,013.04 um, top 1,950.24 x
-4,324.32 um), from one `make signoff` in a fresh checkout
+4,324.32 um), by `make signoff` in a fresh checkout with `build/` empty,
+started again in that checkout after each of three fixes to the flow, so
+that the last commit's stages were rebuilt wherever an input had changed
 (`runs/release_1_0.rst`).
 
 The sign-off command passes at both levels: **SIGNOFF PASS** for
