@@ -9,7 +9,7 @@ export TMPDIR := /tmp
 .PHONY: all test ci early floorplan-check flow-checks-test place signoff model-test clean \
   four-state scan-shift-thp_partition scan-shift-thp_top scan-shift-test rule-reports-test \
   flat-timing clock-tree flat-timing-test utilisation utilisation-test cell-counts-test \
-  spare-distance-test current-density-test scan-timing scan-timing-test
+  spare-distance-test current-density-test scan-timing scan-timing-test clock-branch-test
 
 all: place
 
@@ -47,8 +47,12 @@ floorplan-check: floorplan-check-thp_partition floorplan-check-test-thp_partitio
 flow-checks-test: grid-thp_partition
 	tests/flow_checks_bad_inputs.sh
 
+# The clock-tree stage copies only a buffer as a long branch's driver.
+clock-branch-test:
+	tests/clock_branch_driver.sh
+
 # CI has no routed partition, so the top reads the placed abstract.
-ci: test four-state place-thp_partition floorplan-check flow-checks-test
+ci: test four-state clock-branch-test place-thp_partition floorplan-check flow-checks-test
 	$(MAKE) early PARTITION_VIEW_DIR=abstract
 
 place: place-thp_partition place-thp_top

@@ -118,7 +118,7 @@ define routed_stages
 cts-$(1): place-$(1)
 	STAGE_LOG=$$($(1)_BUILD)/logs/6_1_cts.log $(RUN_STAGE) $$($(1)_BUILD)/6_1_cts.odb \
 	  $$($(1)_INPUTS) $(ROUTE_SCRIPTS) $$($(1)_BUILD)/5_place.odb $(FLOW_DIR)/common/cts.tcl \
-	  $(wildcard $(FLOW_DIR)/$(1)/clock_tree.tcl) -- \
+	  $(FLOW_DIR)/common/clock_branches.tcl $(wildcard $(FLOW_DIR)/$(1)/clock_tree.tcl) -- \
 	  $(call openroad_stage,$(1),$(FLOW_DIR)/common/cts.tcl)
 
 grt-$(1): cts-$(1)

@@ -211,9 +211,11 @@ global_connect
 # that their branch keeps its depth. A buffer in series halfway along the
 # branch, as in release 1.0, added a stage after the tree was balanced,
 # and in the first release 1.1 build it made 250 registers of the
-# partition's west half 0.3 ns late. A series buffer remains only where
-# the driver's input net has no room under the fanout limit of 8, or is
-# the clock port's.
+# partition's west half 0.3 ns late. A series buffer remains where the
+# driver is not a buffer (a clock gate's copy would leave its GATE and SCE
+# pins open), where the driver's input net has no room under the fanout
+# limit of 8, or where that net is the clock port's.
+source $flow_dir/common/clock_branches.tcl
 if {[info exists clock_branch_slew]} {
   set ::clock_tree_built 1
   detailed_placement
@@ -250,7 +252,11 @@ if {[info exists clock_branch_slew]} {
   dict for {net_name inputs} $long_branches {
     set net [$block findNet $net_name]
     set driver [[$net getFirstOutput] getInst]
-    set parent [[$driver findITerm A] getNet]
+    set copyable [branch_driver_copyable [$driver getMaster]]
+    set parent NULL
+    if {$copyable} {
+      set parent [[$driver findITerm A] getNet]
+    }
     lassign [$driver getLocation] driver_x driver_y
 
     # Far inputs in groups, nearest first.
@@ -285,8 +291,7 @@ if {[info exists clock_branch_slew]} {
       set centre_x [expr {$sum_x / [llength $group]}]
       set centre_y [expr {$sum_y / [llength $group]}]
       set name clock_branch_$index
-      set parent_loads [expr {[llength [$parent getITerms]] - 1}]
-      if {$parent_loads < 8 && [llength [$parent getBTerms]] == 0} {
+      if {$copyable && [llength [$parent getITerms]] - 1 < 8 && [llength [$parent getBTerms]] == 0} {
         set kind "copy of [$driver getName]"
         set buffer [odb::dbInst_create $block [$driver getMaster] $name]
         set branch_net [odb::dbNet_create $block ${name}_net]

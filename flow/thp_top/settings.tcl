@@ -51,12 +51,14 @@ set eco_setup_margin 0.1
 # SPARE CELLS
 # The west and east columns beside the partitions and the north strip above
 # them. The clusters sit on the centre lines of the columns (141 and 171 um
-# wide) and of the strip (140 um high). A pitch of 350 um along the columns
-# and 400 um along the strip keeps a register at the far side within 250 um
-# of a cluster, with 29 clusters (2.9% of the logic area); 250 um would put
-# spares at 4.4%.
+# wide) and of the strip (140 um high). A pitch of 350 um keeps a register
+# at the far side within 250 um of a cluster, with 30 clusters (3.0% of the
+# logic area); 250 um would put spares at 4.4%. At 400 um along the strip
+# its five clusters stood 386 um apart, and five of its registers lay 250.5
+# to 260.5 um from the nearest one on the placed top of the first release
+# 1.1 build; at 350 um the strip has six.
 set spare_pitch 350.0
-set spare_region_pitch {north_strip 400.0}
+set spare_region_pitch {north_strip 350.0}
 set spare_halo 0.0
 set spare_capture_depth 0.0
 # The north strip holds the fabric-clock logic, so one flop of each
