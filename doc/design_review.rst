@@ -455,12 +455,15 @@ at the top now drives, added in the same build.
      - A clock gate that drives a long branch would be copied with its
        ``GATE`` and ``SCE`` pins unconnected.
      - medium
-     - Open. The rule copies any driver's master; in the release 1.1 build
-       every driver with a long branch was a buffer. The stage must refuse
-       a gate as a driver (series buffer, or the gate moved to its
-       registers' centre) before another build relies on it. A floating
-       gate input would fail sign-off's structure check.
-     - clock branch report, sign-off structure
+     - Fixed at 9428738. The stage copies a driver only when it is a
+       buffer (one signal input ``A`` and the output ``X``); a clock gate or
+       any other cell gets a series buffer on its branch. In the first
+       release 1.1 build every driver with a long branch was a buffer. A
+       floating gate input would fail sign-off's structure check.
+     - ``make clock-branch-test`` (the rule on the kit's masters: buffers
+       copied, ``sg13g2_slgcp_1``, ``sg13g2_lgcp_1``, an inverter and an
+       AND refused; a rule that copies any driver fails it on four
+       masters), clock branch report, sign-off structure
    * - ak
      - The buffer goes back beside its gate after the tree builder has
        balanced the fabric tree, so the gated registers' latency moves after
