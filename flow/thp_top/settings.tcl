@@ -50,15 +50,21 @@ set eco_setup_margin 0.1
 
 # SPARE CELLS
 # The west and east columns beside the partitions and the north strip above
-# them. The clusters sit on the centre lines of the columns (141 and 171 um
-# wide) and of the strip (140 um high). A pitch of 350 um keeps a register
-# at the far side within 250 um of a cluster, with 30 clusters (3.0% of the
-# logic area); 250 um would put spares at 4.4%. At 400 um along the strip
-# its five clusters stood 386 um apart, and five of its registers lay 250.5
-# to 260.5 um from the nearest one on the placed top of the first release
-# 1.1 build; at 350 um the strip has six.
+# them, each cut into equal cells no longer than its pitch, a cluster at the
+# centre of each. A cluster on a column's centre line reaches half its
+# pitch along the column and half the column's width across it: with a
+# 350 um pitch the west column (141 um wide, 12 clusters) is covered within
+# 244 um, but the east column (171 um wide) only within 259 um, and on the
+# placed top of the second release 1.1 build its registers at the core's
+# east edge lay up to 249.3 um from a cluster. At 330 um the east column
+# has 13 clusters (246 um at its far corners). The north strip (1,930 x
+# 140 um) keeps five clusters at 386 um, which covers it within 263 um, not
+# 250: a sixth would put the top's spares over 3% of its logic cell area
+# (31 clusters, 3.07%). Its registers are measured on each build; on that
+# same placement they lie within 244.9 um of this grid, and on the first
+# build's placement five lay 250.5 to 260.5 um away.
 set spare_pitch 350.0
-set spare_region_pitch {north_strip 350.0}
+set spare_region_pitch {east_column 330.0 north_strip 400.0}
 set spare_halo 0.0
 set spare_capture_depth 0.0
 # The north strip holds the fabric-clock logic, so one flop of each
