@@ -49,22 +49,24 @@ set cts_buffer_distance 75
 set eco_setup_margin 0.1
 
 # SPARE CELLS
-# The west and east columns beside the partitions and the north strip above
-# them, each cut into equal cells no longer than its pitch, a cluster at the
-# centre of each. A cluster on a column's centre line reaches half its
-# pitch along the column and half the column's width across it: with a
-# 350 um pitch the west column (141 um wide, 12 clusters) is covered within
-# 244 um, but the east column (171 um wide) only within 259 um, and on the
-# placed top of the second release 1.1 build its registers at the core's
-# east edge lay up to 249.3 um from a cluster. At 330 um the east column
-# has 13 clusters (246 um at its far corners). The north strip (1,930 x
-# 140 um) keeps five clusters at 386 um, which covers it within 263 um, not
-# 250: a sixth would put the top's spares over 3% of its logic cell area
-# (31 clusters, 3.07%). Its registers are measured on each build; on that
-# same placement they lie within 244.9 um of this grid, and on the first
-# build's placement five lay 250.5 to 260.5 um away.
+# The west and east columns beside the partitions, from the core's south
+# edge to its north edge, and the north strip between them above the
+# partitions, each cut into equal cells no longer than its pitch, a cluster
+# at the centre of each. A cluster on a region's centre line reaches half
+# its step along the region and half the region's width across it. With
+# the strip across the whole core and the columns ending at the
+# partitions' north edge, a 350 um pitch left the strip's five clusters
+# 386 um apart (263 um at worst), and on two placements of release 1.1
+# registers there lay up to 260.5 and 254.8 um from a cluster; the 171 um
+# east column, at 12 clusters, reached 259 um at worst and its registers
+# 249.3 um. The corners above the columns now belong to the columns: the
+# west column (141 x 4,302 um) has 12 clusters (249.7 um at worst), the
+# east (171 x 4,302 um) 13 (251.0 um) and the strip (1,618 x 140 um) 5
+# (231.8 um). No grid of 30 clusters covers every point within 250 um; 31
+# would put the top's spares at 3.07% of its logic cell area, over the 3%
+# bar, so the registers' distance is measured on each build.
 set spare_pitch 350.0
-set spare_region_pitch {east_column 330.0 north_strip 400.0}
+set spare_region_pitch {west_column 360.0 east_column 340.0 north_strip 350.0}
 set spare_halo 0.0
 set spare_capture_depth 0.0
 # The north strip holds the fabric-clock logic, so one flop of each
@@ -91,7 +93,7 @@ proc spare_regions {} {
   }
   lassign $hull x0 y0 x1 y1
   return [list \
-    west_column [$core xMin] [$core yMin] $x0 $y1 \
-    east_column $x1 [$core yMin] [$core xMax] $y1 \
-    north_strip [$core xMin] $y1 [$core xMax] [$core yMax]]
+    west_column [$core xMin] [$core yMin] $x0 [$core yMax] \
+    east_column $x1 [$core yMin] [$core xMax] [$core yMax] \
+    north_strip $x0 $y1 $x1 [$core yMax]]
 }
