@@ -1099,14 +1099,18 @@ rows, where the SRAM read paths bind, free.
      - west of the keep-out (50 x 169 um)
      - 250 um
      - 1
-   * - top west and east columns
-     - beside the partitions, from the core's south edge to the
-       partitions' north edge (141 and 171 x 4,162 um)
-     - 350 um
-     - 12 each
+   * - top west column
+     - beside the partitions, from the core's south edge to its north
+       edge (141 x 4,302 um)
+     - 360 um
+     - 12
+   * - top east column
+     - as the west, 171 x 4,302 um
+     - 340 um
+     - 13
    * - top north strip
-     - above the partitions (1,930 x 140 um)
-     - 400 um
+     - between the columns, above the partitions (1,618 x 140 um)
+     - 350 um
      - 5
 
 Every register of a level must lie within 250 um (Manhattan, centre to
@@ -1114,20 +1118,26 @@ cluster centre) of a cluster, measured on the final database by
 ``make spare-distance-LEVEL``, which also holds every spare to its master,
 its fixed place, its ties and its unloaded outputs, and fails otherwise. In
 the partition a region cell is at most 198 x 189 um, so no point of a region
-is more than 194 um from its cluster. At the top a cluster on a column's
-centre line reaches 173 um along the column and 86 um across, which leaves
-the east column's far side at the bar; the registers there measured 243 um
-on the release 1.0 layout. The north strip is the weak place: its five
-clusters stand 386 um apart, and on release 1.1's placed top five
-registers there lay 250.5 to 260.5 um from a cluster
-(``u_ahb_registers.g_stage[5].u_stage_gate.u_cell`` the farthest). A pitch of
-350 um along the strip gives it six clusters and the top 30 (8,817 um2,
-2.97% of its logic cell area); that change waits for the next build of the
-top. The spare area must be 1% to 3% of the level's
+is more than 194 um from its cluster. At the top a cluster on a region's
+centre line reaches half its step along the region and half the region's
+width across it: 249.7 um in the west column, 251.0 um in the east and
+231.8 um in the strip. No grid of 30 clusters over these regions covers
+every point within 250 um, and 31 clusters would put the top's spares at
+3.07% of its logic cell area, over the 3% bar. The grid is therefore the
+one that leaves the least uncovered (the east column's corners, 1 um),
+and the registers' distance is what is measured and must pass on each
+build. The first form, a 350 um pitch with the strip across the whole core
+and the columns ending at the partitions' north edge, left the strip's
+five clusters 386 um apart (263 um at worst): on the placed tops of two
+release 1.1 builds registers there lay 260.5 and 254.8 um from a cluster
+(``u_ahb_registers.g_stage[5].u_stage_gate.u_cell`` and
+``u_coef_update.capture_set[248]``), and a 12-cluster east column let its
+registers at the core's east edge reach 249.3 um. On the last of those
+placements the registers lay within 240.1 um of the present grid. The spare area must be 1% to 3% of the level's
 logic cell area (cells without buffers, ties, clock tree, diodes and
 spares), which ``make cell-counts-LEVEL`` measures and fails outside: 20
-clusters in the partition (5,878 um2, 1.9% of 306,641 um2) and 29 at the top
-(8,523 um2, 2.9% of 297,248 um2). The spares add 0.8 points to the
+clusters in the partition (5,878 um2, 1.9% of 306,641 um2) and 30 at the top
+(8,817 um2, 3.0% of 297,248 um2 on the placed top). The spares add 0.8 points to the
 partition's routed utilisation, which must stay in the band of 51.3% to
 54.9%, and to the placed utilisation that CI holds to 47.1% with a band of
 1.6 points.
