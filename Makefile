@@ -166,7 +166,7 @@ PROJECT_CHECKS := four-state scan-shift-thp_partition scan-shift-thp_top scan-sh
   cell-counts-thp_partition cell-counts-thp_top cell-counts-test \
   spare-distance-thp_partition spare-distance-thp_top spare-distance-test \
   current-density-thp_partition current-density-thp_top current-density-test \
-  scan-timing scan-timing-test
+  scan-timing scan-timing-test clock-branch-test
 
 # FULL SIGN-OFF, PARTITION FIRST
 # Every level from a clean checkout to GDS, the command at each level, then

@@ -455,15 +455,15 @@ at the top now drives, added in the same build.
      - A clock gate that drives a long branch would be copied with its
        ``GATE`` and ``SCE`` pins unconnected.
      - medium
-     - Fixed at 9428738. The stage copies a driver only when it is a
-       buffer (one signal input ``A`` and the output ``X``); a clock gate or
-       any other cell gets a series buffer on its branch. In the first
-       release 1.1 build every driver with a long branch was a buffer. A
-       floating gate input would fail sign-off's structure check.
-     - ``make clock-branch-test`` (the rule on the kit's masters: buffers
-       copied, ``sg13g2_slgcp_1``, ``sg13g2_lgcp_1``, an inverter and an
-       AND refused; a rule that copies any driver fails it on four
-       masters), clock branch report, sign-off structure
+     - Fixed. A copy takes every input of its original on the same net
+       (a gate's ``GATE``, ``SCE`` and ``CLK``), so a clock gate's copy
+       gates with the original's enables; a driver with more than one
+       output takes a series buffer. In the release 1.1 builds every driver
+       with a long branch was a buffer, and the partition's clock-tree
+       database with the new rule is byte-identical to the one before it.
+     - ``make clock-branch-test`` (a buffer's and a gate's copies on a
+       small block, a two-output flop refused; the first rule fails it),
+       clock branch report, sign-off structure
    * - ak
      - The buffer goes back beside its gate after the tree builder has
        balanced the fabric tree, so the gated registers' latency moves after
