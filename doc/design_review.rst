@@ -17,7 +17,9 @@ for release 1.1 before it was built. Cases ad to ah come from a review of
 the long-branch rule in section Clocks, gating and scan, changed during the
 release 1.1 build from a series buffer to a copy of the branch's driver.
 Cases ak to ao come from a review of the buffer that each fabric clock gate
-at the top now drives, added in the same build.
+at the top now drives, added in the same build. Cases ap to av come from a
+review of the top's spare grid by region and of the long-branch copy of a
+clock gate, both changed before the second release 1.1 build.
 
 .. list-table::
    :header-rows: 1
@@ -506,3 +508,75 @@ at the top now drives, added in the same build.
      - The cluster's ``sg13g2_buf_4`` serves as the gate's output buffer in
        such a patch. The ECO's own sign-off times the result.
      - ECO sign-off
+   * - ap
+     - No grid of 30 clusters covers the top within 250 um. The east
+       column's corners lie 251.0 um from a cluster on the ideal grid, and
+       a two-row cluster's centre can sit up to 1.9 um off its cell's
+       centre, so a register there can pass the bar on paper and miss it.
+     - medium
+     - Reason for none: 31 clusters would cover every point but put the
+       top's spares at 3.07% of its logic cell area, over the 3% bar. The
+       plan states the uncovered margin, and the check measures every
+       register's distance on the final database of each build and fails
+       above 250 um.
+     - ``make spare-distance-thp_top``, record Release 1.1
+   * - aq
+     - The top's spare area, 2.97% of its logic cell area, lies 0.03 points
+       under the bar; 1.1% less logic area would fail it.
+     - medium
+     - Plan text gives 2.97% and the margin. The cell-count script fails
+       outside 1% to 3% on the routed database of each build.
+     - ``make cell-counts-thp_top``
+   * - ar
+     - The distance check ignores the clock. Only the strip's five
+       clusters hold an ``hclk`` flop, and ``hclk`` registers in the west
+       column's north end and the strip's corners lie far from any.
+     - medium
+     - Open. On the placed top of the second release 1.1 build 212 of the
+       618 ``hclk`` registers (``u_ahb_registers``, in the west column from
+       y = 3,529 um up and in the strip's corners) and the two of
+       ``u_main_reset_flag`` lie over 250 um from a cluster with an
+       ``hclk`` flop, the farthest 952 um. An ECO there moves a ``clk``
+       spare flop's clock pin to an ``hclk`` leaf net in metal, unbalanced,
+       and its sign-off times the result. The next build gives each
+       cluster within 250 um of an ``hclk`` register one ``hclk`` flop, and
+       the check measures each clock's registers against the clusters on
+       that clock.
+     - none yet
+   * - as
+     - On an ECO release a used spare has a loaded output or an input off
+       its tie, and the distance check would fail it.
+     - minor
+     - Held. The check counts a spare with a pin on a design net as in use
+       and judges only its place; distance is measured to every cluster,
+       used or not, so it overstates the spares left after an ECO.
+     - ``make spare-distance-LEVEL`` (spare cells in use)
+   * - at
+     - A clock gate that drives a long branch falls back to a series
+       buffer, the form that made 250 registers 0.3 ns late, although a
+       copy with the original's enables would serve.
+     - serious
+     - Fixed before the second build: a copy takes every input of its
+       original on the same net. The series buffer remains only for a full
+       or port-driven clock input net, or a driver with two outputs; the
+       clock branch report names each.
+     - ``make clock-branch-test``, clock branch report
+   * - au
+     - The clock slew of the tree is held only at the typical corner at
+       150 ps.
+     - low
+     - Held. The SDC sets no clock-path transition limit; sign-off holds
+       clock pins to 150 ps at the typical corner, and the clock script
+       reads every tree pin at every corner and mode and fails above
+       150 ps at the typical corner.
+     - ``make clock-tree``, sign-off clock slew
+   * - av
+     - A spare clock gate used by an ECO has no latency or slew budget: it
+       sits off the tree, and a metal-only patch puts a ``_1`` gate and up
+       to 250 um of wire ahead of its registers.
+     - medium
+     - Reason for none: the ECO's own sign-off judges clock-pin slew and
+       skew at the port registers, and the flat clock script the skew, on
+       the patched layout; a patch that fails them needs the cluster's
+       ``sg13g2_buf_4`` after the gate (case ao) or a nearer cluster.
+     - ECO sign-off, ``make clock-tree``

@@ -1068,7 +1068,7 @@ Clusters are created at the start of placement, before the first global
 placement, and fixed, so that placement, legalisation and every repair work
 round them. Each level names its standard-cell regions from its floorplan
 objects. Each region is cut into the fewest equal cells no larger than the
-level's pitch, and a cluster takes the legal place nearest each cell's
+level's pitch, or the region's own, and a cluster takes the legal place nearest each cell's
 centre, inside the cell: fully in rows, outside every macro and its halo,
 outside hard keep-outs, and more than 35.12 um (the halo and four rows)
 from an SRAM's pin edge across the SRAM's width, which keeps the capture
@@ -1119,27 +1119,32 @@ Every register of a level must lie within 250 um (Manhattan, centre to
 cluster centre) of a cluster, measured on the final database by
 ``make spare-distance-LEVEL``, which also holds every spare to its master,
 its fixed place, its ties and its unloaded outputs, and fails otherwise. In
-the partition a region cell is at most 198 x 189 um, so no point of a region
+the partition a region cell is at most 201 um long and 189 um high (the
+datapath's 198 x 189 um binds), so no point of a region
 is more than 194 um from its cluster. At the top a cluster on a region's
 centre line reaches half its step along the region and half the region's
-width across it: 249.7 um in the west column, 251.0 um in the east and
+width across it: 249.8 um in the west column, 251.0 um in the east and
 231.8 um in the strip. No grid of 30 clusters over these regions covers
 every point within 250 um, and 31 clusters would put the top's spares at
 3.07% of its logic cell area, over the 3% bar. The grid is therefore the
-one that leaves the least uncovered (the east column's corners, 1 um),
-and the registers' distance is what is measured and must pass on each
-build. The first form, a 350 um pitch with the strip across the whole core
-and the columns ending at the partitions' north edge, left the strip's
+one that leaves the least uncovered (the east column's corners by 1 um,
+and up to 1.9 um more where a cluster's centre sits off its cell's centre
+on the row grid), and the registers' distance is what is measured and must pass on each
+build. The first form, with the strip across the whole core at a 400 um
+pitch and the columns ending at the partitions' north edge at 350 um, left the strip's
 five clusters 386 um apart (263 um at worst): on the placed tops of two
 release 1.1 builds registers there lay 260.5 and 254.8 um from a cluster
 (``u_ahb_registers.g_stage[5].u_stage_gate.u_cell`` and
 ``u_coef_update.capture_set[248]``), and a 12-cluster east column let its
-registers at the core's east edge reach 249.3 um. On the last of those
-placements the registers lay within 240.1 um of the present grid. The spare area must be 1% to 3% of the level's
+registers at the core's east edge reach 249.3 um. On the placed top of
+the present grid the farthest register lies 241.5 um from a cluster.
+
+The spare area must be 1% to 3% of the level's
 logic cell area (cells without buffers, ties, clock tree, diodes and
 spares), which ``make cell-counts-LEVEL`` measures and fails outside: 20
 clusters in the partition (5,878 um2, 1.9% of 306,641 um2) and 30 at the top
-(8,817 um2, 3.0% of 297,248 um2 on the placed top). The spares add 0.8 points to the
+(8,817 um2, 2.97% of 297,248 um2 on the placed top, 0.03 points under the
+bar). The spares add 0.8 points to the
 partition's routed utilisation, which must stay in the band of 51.3% to
 54.9%, and to the placed utilisation that CI holds to 47.1% with a band of
 1.6 points.
