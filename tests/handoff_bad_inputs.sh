@@ -63,6 +63,7 @@ cases=(
   pin_order_direction
   sdc_source
   sdc_unknown_pin
+  spare_renamed
   database_missing
 )
 for name in "${cases[@]}"; do

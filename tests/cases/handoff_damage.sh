@@ -76,6 +76,10 @@ case $name in
     edit sdc/thp_top_shift.sdc '0,/-reference_pin \[get_pins \{[^}]*\}\]/ s//-reference_pin [get_pins {no_such_register\/CLK}]/'
     echo 'EXPECT ^FAIL sdc shift loads: '
     ;;
+  spare_renamed)
+    edit verilog/thp_partition.v '0,/^ *sg13g2_buf_4 spare_0_buf4 \(/ s//sg13g2_buf_4 spare_0_bufx4 (/'
+    echo 'EXPECT ^FAIL spares thp_partition: slow SPEF 1 missing \(spare_0_bufx4\), 1 extra \(spare_0_buf4\)'
+    ;;
   database_missing)
     echo "ENV HANDOFF_TOP=$folder/no_build"
     echo 'EXPECT ^FAIL lef size: stopped with exit status '
