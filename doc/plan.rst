@@ -1185,6 +1185,8 @@ with the same tools and thread count (8). The release records a fingerprint
 of each level's base layers (every instance with its master, place and
 orientation, fill included) in its run record, and the rebuild stops if its
 fingerprint differs, since the patch must land on the masks that were made.
+The base is signed off there too, since the top's LVS takes the partition as
+a black box only with the partition's own passing report of the same GDS.
 The ECO release then applies the patch to a copy and runs sign-off with a
 configuration of its own: the same limits, a ``[frozen]`` table whose start
 is the base database and which keeps the base layers, pins and outline,

@@ -11,6 +11,7 @@ eco_build = "build/eco/thp_top"
 partition_build = "build/base/build/thp_partition"
 partition_views = "views"
 synth = "build/base/build/thp_top/1_synth.v"
+partition_report = "build/base/build/signoff/thp_partition/report.json"
 
 [files]
 synth = "$synth"
@@ -52,8 +53,11 @@ sdc = ["constraints/thp_top.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# The partition's own sign-off of the same GDS, which the top's LVS needs
+# to take it as a black box.
 [[macro]]
 name = "thp_partition"
+report = "$partition_report"
 lef = "$partition_build/$partition_views/thp_partition.lef"
 gds = "$partition_build/6_final.gds"
 lib = { slow = "$partition_build/$partition_views/thp_partition_slow.lib", typical = "$partition_build/$partition_views/thp_partition_typ.lib", fast = "$partition_build/$partition_views/thp_partition_fast.lib" }
