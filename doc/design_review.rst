@@ -18,8 +18,8 @@ the long-branch rule in section Clocks, gating and scan, changed during the
 release 1.1 build from a series buffer to a copy of the branch's driver.
 Cases ak to ao come from a review of the buffer that each fabric clock gate
 at the top now drives, added in the same build. Cases ap to av come from a
-review of the top's spare grid by region and of the long-branch copy of a
-clock gate, both changed before the second release 1.1 build.
+review of the top's spare grid by region and of the long-branch rule for a
+clock gate, both changed before the release build of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -457,15 +457,15 @@ clock gate, both changed before the second release 1.1 build.
      - A clock gate that drives a long branch would be copied with its
        ``GATE`` and ``SCE`` pins unconnected.
      - medium
-     - Fixed. A copy takes every input of its original on the same net
-       (a gate's ``GATE``, ``SCE`` and ``CLK``), so a clock gate's copy
-       gates with the original's enables; a driver with more than one
-       output takes a series buffer. In the release 1.1 builds every driver
-       with a long branch was a buffer, and the partition's clock-tree
-       database with the new rule is byte-identical to the one before it.
-     - ``make clock-branch-test`` (a buffer's and a gate's copies on a
-       small block, a two-output flop refused; the first rule fails it),
-       clock branch report, sign-off structure
+     - Fixed at 9428738. The stage copies a driver only when it is a
+       buffer (one signal input ``A`` and the output ``X``); a clock gate or
+       any other cell gets a series buffer on its branch (case at). In the
+       release 1.1 builds every driver with a long branch was a buffer. A
+       floating gate input would fail sign-off's structure check.
+     - ``make clock-branch-test`` (the rule on the kit's masters: buffers
+       copied, ``sg13g2_slgcp_1``, ``sg13g2_lgcp_1``, an inverter and an
+       AND refused; a rule that copies any driver fails it on four
+       masters), clock branch report, sign-off structure
    * - ak
      - The buffer goes back beside its gate after the tree builder has
        balanced the fabric tree, so the gated registers' latency moves after
@@ -532,7 +532,7 @@ clock gate, both changed before the second release 1.1 build.
        clusters hold an ``hclk`` flop, and ``hclk`` registers in the west
        column's north end and the strip's corners lie far from any.
      - medium
-     - Open. On the placed top of the second release 1.1 build 212 of the
+     - Open. On the placed top of the release build 212 of the
        618 ``hclk`` registers (``u_ahb_registers``, in the west column from
        y = 3,529 um up and in the strip's corners) and the two of
        ``u_main_reset_flag`` lie over 250 um from a cluster with an
@@ -556,11 +556,16 @@ clock gate, both changed before the second release 1.1 build.
        buffer, the form that made 250 registers 0.3 ns late, although a
        copy with the original's enables would serve.
      - serious
-     - Fixed before the second build: a copy takes every input of its
-       original on the same net. The series buffer remains only for a full
-       or port-driven clock input net, or a driver with two outputs; the
-       clock branch report names each.
-     - ``make clock-branch-test``, clock branch report
+     - Open. A copy that takes every input of its original on the same
+       net was written and tested on a small block, and left the
+       partition's clock-tree database byte-identical, but the top's
+       changed: the detailed placer at the end of the stage mirrored one
+       cell more (11,108 against 11,107), although the top never reaches
+       the changed code. The release keeps the refusal, so that its
+       databases are the ones that its commit gives; the copy comes with
+       the next build of both levels. No driver of a long branch was a
+       gate in release 1.1.
+     - clock branch report
    * - au
      - The clock slew of the tree is held only at the typical corner at
        150 ps.

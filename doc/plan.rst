@@ -635,12 +635,11 @@ input net and placed at the group's centre, so that the branch keeps its
 depth. A buffer in series halfway along the branch, the first form, added
 a stage after the tree builder's balance and made 250 registers of the
 partition's west half up to 0.3 ns late in the first build of release 1.1.
-A copy takes every input of its original on the same net, so a clock
-gate's copy gates with the original's ``GATE`` and ``SCE``, and it is fed
-from the original's clock input. The series buffer remains where that
-input net already has eight loads, counted as each copy is added, where it
-is the clock port's, or where the driver has more than one output. The
-clock branch report names the form that each branch took. The
+The series buffer remains where the driver is not a buffer (a clock gate's
+copy fed from its clock input alone would leave its ``GATE`` and ``SCE``
+pins open), where the driver's input net already has eight loads, counted
+as each copy is added, or where that net is the clock port's. The clock
+branch report names the form that each branch took. The
 copies' input pins, like every pin of the tree, are held to 150 ps at the
 typical corner by the clock script on the final layout, and the register
 spread by its flat skew bar.

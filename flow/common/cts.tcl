@@ -211,10 +211,10 @@ global_connect
 # that their branch keeps its depth. A buffer in series halfway along the
 # branch, as in release 1.0, added a stage after the tree was balanced,
 # and in the first release 1.1 build it made 250 registers of the
-# partition's west half 0.3 ns late. A clock gate's copy takes the
-# original's enables. A series buffer remains where the driver's clock
-# input net has no room under the fanout limit of 8, or is the clock
-# port's.
+# partition's west half 0.3 ns late. A series buffer remains where the
+# driver is not a buffer (a clock gate's copy would leave its GATE and SCE
+# pins open), where the driver's input net has no room under the fanout
+# limit of 8, or where that net is the clock port's.
 source $flow_dir/common/clock_branches.tcl
 if {[info exists clock_branch_slew]} {
   set ::clock_tree_built 1
@@ -252,10 +252,10 @@ if {[info exists clock_branch_slew]} {
   dict for {net_name inputs} $long_branches {
     set net [$block findNet $net_name]
     set driver [[$net getFirstOutput] getInst]
-    set clock_input [branch_driver_clock_input $driver]
+    set copyable [branch_driver_copyable [$driver getMaster]]
     set parent NULL
-    if {$clock_input ne "NULL"} {
-      set parent [$clock_input getNet]
+    if {$copyable} {
+      set parent [[$driver findITerm A] getNet]
     }
     lassign [$driver getLocation] driver_x driver_y
 
@@ -291,11 +291,11 @@ if {[info exists clock_branch_slew]} {
       set centre_x [expr {$sum_x / [llength $group]}]
       set centre_y [expr {$sum_y / [llength $group]}]
       set name clock_branch_$index
-      if {$parent ne "NULL" && [llength [$parent getITerms]] - 1 < 8 && [llength [$parent getBTerms]] == 0} {
+      if {$copyable && [llength [$parent getITerms]] - 1 < 8 && [llength [$parent getBTerms]] == 0} {
         set kind "copy of [$driver getName]"
         set buffer [odb::dbInst_create $block [$driver getMaster] $name]
         set branch_net [odb::dbNet_create $block ${name}_net]
-        connect_copy_inputs $driver $buffer
+        [$buffer findITerm A] connect $parent
         set location [list $centre_x $centre_y]
       } else {
         set kind "series buffer"
@@ -305,7 +305,7 @@ if {[info exists clock_branch_slew]} {
         set location [list [expr {($driver_x + $centre_x) / 2}] [expr {($driver_y + $centre_y) / 2}]]
       }
       $branch_net setSigType CLOCK
-      [driver_output $buffer] connect $branch_net
+      [$buffer findITerm X] connect $branch_net
       foreach input $group {
         [lindex $input 0] disconnect
         [lindex $input 0] connect $branch_net
