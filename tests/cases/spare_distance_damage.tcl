@@ -2,6 +2,13 @@ set damage $::env(DAMAGE_CASE)
 read_db $::env(DAMAGE_INPUT)
 set block [ord::get_db_block]
 
+# The flow marks spares dont_touch, which odb honours on edits too.
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch false
+  }
+}
+
 # Each case damages a copy of the routed database and prints the start of
 # the line that the check must give.
 switch $damage {
@@ -11,7 +18,7 @@ switch $damage {
         odb::dbInst_destroy $inst
       }
     }
-    puts "EXPECT FAIL distance: registers beyond 250 um of a cluster"
+    puts "EXPECT FAIL distance: registers beyond 250.0 um of a cluster"
   }
   input_floating {
     set inst [$block findInst spare_0_nand2]
@@ -23,7 +30,7 @@ switch $damage {
   }
   cell_missing {
     odb::dbInst_destroy [$block findInst spare_0_mux2]
-    puts "EXPECT FAIL mix: cells missing or of another master: 1, first spare_0 has 15 of 16 cells"
+    puts "EXPECT FAIL mix: cells missing or of another master: 1, first spare_0 has 17 of 18 cells"
   }
   default {
     error "no case $damage"
