@@ -371,14 +371,19 @@ if {[catch {
   # SCAN ENABLE PINS
   # Every kit scan flop's SCE and every clock gate's test enable, and at the
   # top the partitions' scan_enable, which their views check against clk.
+  # Spare cells hold their SCE on a tie cell and stand on no chain, so they
+  # are counted apart; the spare-distance check holds their ties.
   set flop_pins {}
   set gate_pins {}
   set view_pins {}
+  set spare_pins 0
   set plain_registers 0
   foreach instance [sta::network_leaf_instances] {
     set cell [get_property $instance ref_name]
     set name [get_full_name $instance]
-    if {[string match sg13g2_sdf* $cell]} {
+    if {[regexp {(^|/)spare_[0-9]+_[a-z0-9_]+$} $name] && [string match sg13g2_s* $cell]} {
+      incr spare_pins
+    } elseif {[string match sg13g2_sdf* $cell]} {
       lappend flop_pins $name/SCE
     } elseif {[string match sg13g2_slgcp_* $cell]} {
       lappend gate_pins $name/SCE
@@ -392,7 +397,7 @@ if {[catch {
       incr plain_registers
     }
   }
-  emit "READ scan pins: [llength $flop_pins] scan flops, [llength $gate_pins] clock gates, [llength $view_pins] partition views"
+  emit "READ scan pins: [llength $flop_pins] scan flops, [llength $gate_pins] clock gates, [llength $view_pins] partition views, $spare_pins spare flops and gates left out"
   report [expr {$plain_registers == 0 ? "PASS" : "FAIL"}] "registers without scan" $plain_registers 0
   report [expr {[llength $flop_pins] > 0 ? "PASS" : "FAIL"}] "scan flops" [llength $flop_pins] "at least one"
 
