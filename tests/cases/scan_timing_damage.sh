@@ -22,13 +22,13 @@ own_copy() {
   cp "$source" "$file"
 }
 
-# Ties the SCE pin of the first instance of a cell to a constant and prints
-# the instance.
+# Ties the SCE pin of the first instance of a cell that is not a spare to a
+# constant and prints the instance.
 tie_first_sce() {
   local file=$1 cell=$2 value=$3
   own_copy "$file"
   awk -v cell="$cell" -v value="$value" '
-    !done && $1 == cell { inside = 1; instance = $2 }
+    !done && $1 == cell && $2 !~ /^spare_[0-9]+_/ { inside = 1; instance = $2 }
     inside && /\.SCE\(/ {
       sub(/\.SCE\([^)]*\)/, ".SCE(" value ")")
       inside = 0
