@@ -245,7 +245,7 @@ Spare cells
 ===========
 
 Each level carries clusters of spare cells for a metal-only fix: 20 in
-each partition and 29 at the top, 109 in the block. A cluster holds two
+each partition and 30 at the top, 110 in the block. A cluster holds two
 scan flops with reset (``sg13g2_sdfrbpq_1``), a clock gate
 (``sg13g2_slgcp_1``), two inverters, a NAND, a NOR, an AND-OR-invert, an
 OR-AND-invert, a multiplexer, an XOR, an ``sg13g2_buf_4``, a tie-high and an
@@ -266,9 +266,10 @@ the mix and its reasons (section Spare cells and metal-only ECOs).
      - 12 in the datapath, 4 in the strip south of the gain SRAM, 3 under
        SRAM0 outside its capture rows, 1 in the coefficient-port strip
    * - ``thp_top``
-     - 29
-     - 8,523 um2
-     - 12 in each column, 5 in the north strip
+     - 30
+     - 8,818 um2
+     - 12 in the west column, 13 in the east, both from the core's south
+       edge to its north edge, and 5 in the north strip between them
 
 Every instance is named ``spare_N_ROLE`` (``spare_7_buf4``,
 ``spare_7_flop_0``), in the netlist, the DEF and the GDS, and every tie net
@@ -278,9 +279,11 @@ The spare flops are clocked by ``clk``, except one flop of each north-strip
 cluster, which is on ``hclk``; they are held in reset and are on no scan
 chain. The spare clock gate's clock pin is tied low. Every register of each
 level must lie within 250 um of a cluster (``make spare-distance-LEVEL``).
-In release 1.1 the partition meets it (187.7 um at most); at the top five
-registers of the north strip lie up to 260.5 um away, and a sixth cluster
-there is planned (plan, section Spare cells and metal-only ECOs).
+In release 1.1 the farthest register lies 187.7 um from a cluster in the
+partition and 241.5 um at the top. The spare flops of the north strip are
+the only ones on ``hclk``, and some ``hclk`` registers at the west column's
+north end lie over 250 um from them; a fix there moves a ``clk`` spare
+flop's clock pin to an ``hclk`` leaf net in metal.
 
 A metal-only fix is a patch file for the ECO stage (``make metal-eco``,
 plan section Spare cells and metal-only ECOs), built on the released
@@ -369,10 +372,11 @@ corner's temperature, so the estimate is no EM sign-off.
 
 The check fails on any ratio over 1, and where sign-off's static solve
 finds a larger current on a layer than the estimate. The largest ratio of
-release 1.1's partition is 0.253, at a Via4 cut of the supply; the top,
-measured on release 1.0, reached 0.29, also at Via4. By the same estimate a
-feed point passes at most 15.5 mA into the block (release 1.0), so the chip's TopVia2 array at each crossing needs at least
-two cuts at the kit's 10 mA per cut. The estimate leaves out the signal
+release 1.1 is 0.253 in the partition, at a Via4 cut of the supply, and
+0.300 at the top, also at Via4. By the same estimate a feed point passes at
+most 15.3 mA into the block (release 1.1), so the chip's TopVia2 array at
+each crossing needs at least two cuts at the kit's 10 mA per cut. The
+estimate leaves out the signal
 nets, the ``hclk`` tree and the Metal2 and Metal3 pads of the via stacks.
 The block holds no decap cells, because the kit's decap cells break its
 M1.b rule.

@@ -257,3 +257,46 @@ routing overflow where a trial was run. DRC is not run before routing.
      - 0
      - 
      - 
+   * - Release 1.1, release build (Release 1.1)
+     - thp_partition
+     - sign-off (PASS, release)
+     - +0.265
+     - 0
+     - +0.020
+     - 0
+     - 0
+     - 384,613
+   * - Release 1.1, release build (Release 1.1)
+     - thp_top
+     - sign-off (PASS, release)
+     - +0.158
+     - 0
+     - +0.016
+     - 0
+     - 0
+     - 423,125
+   * - Metal-only ECO stage qualification, neutral patch
+     - thp_top
+     - ECO sign-off (frozen, equiv, routing, DRC, LVS, slack)
+     - +0.158
+     - 0
+     - +0.016
+     - 
+     - 0
+     - 423,125
+   * - Metal-only ECO stage qualification, resize patch
+     - thp_top
+     - ECO sign-off (frozen fails, as it must)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+
+The release build of release 1.1, as routed: the partition, and the top
+with its four partitions (record Release 1.1).
+
+.. image:: images/partition_release_1_1_final.png
+
+.. image:: images/top_release_1_1_final.png

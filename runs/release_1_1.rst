@@ -1,11 +1,188 @@
 Release 1.1
 ===========
 
-Both levels from a clean checkout, 8 threads, with the spare clusters, the
-ECO fixes and the new checks. The RTL is the frozen one.
+Both levels with the spare clusters, the ECO fixes and the new checks, on
+the frozen RTL, at 8 threads. The release build below is the one that was
+signed off; the builds of the first checkout, further down, found the
+faults that it answers.
 
-Builds
-------
+Release build
+-------------
+
+``make signoff`` started in a fresh clone at 9428738 with ``build/`` empty.
+Two commits that change only the top's spare grid (6b12f9d, 406c7c0) were
+pulled into the checkout before the top's first stage ran, so the build is
+a clean run at 406c7c0. A second checkout at 406c7c0, started beside it to
+show faults early, gave byte-identical databases at both levels (GDS and
+SPEF differ only in their date stamps). The later commits change the
+documents, the records, the checks and the ECO configuration; none is an
+input of a level stage, and in the release checkout at 3d59098 every stage
+of both levels is up to date by content (the partition's clock-tree stage,
+whose rule file had changed and changed back, ran again and wrote the same
+database).
+
+A commit between them, 920a96e, let a long branch's clock gate be copied
+with its enables. It was pulled after the top's routing and, when the
+first project check asked for the top's clock-tree stage, that stage ran
+again and wrote a different database, although the top never reaches the
+changed code:
+
+::
+
+   < [INFO DPL-0020] Mirrored 11107 instances
+   > [INFO DPL-0020] Mirrored 11108 instances
+
+The same stage in a scratch folder gave the released database at 406c7c0
+(sha256 dff256d9...) and the other one at 920a96e (49716d39...), and a third
+form of the script, with the rule file read inside the branch step, a
+third. The top's clock-tree stage is thus
+repeatable for one script but follows any edit of it, so the check run was
+stopped before global routing finished, the released databases were put
+back, and 3d59098 returns the script to 406c7c0's. The copy of a gate waits
+for the next build of both levels (design review, case at).
+
+Results
+~~~~~~~
+
+Both levels passed the sign-off command in ``make signoff`` and again with
+``--release``. Every project check passed but the clock script's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - sign-off
+     - ``thp_partition``
+     - ``thp_top``
+   * - verdict, ``--release``
+     - SIGNOFF PASS, 30 checks; PASS
+     - SIGNOFF PASS, 31 checks; PASS
+   * - setup, slow corner
+     - +0.265 ns (SRAM0 read to its capture register)
+     - +0.158 ns (``read_select[4]`` to ``ahb_hrdata[5]``)
+   * - hold, fast corner
+     - +0.020 ns
+     - +0.016 ns
+   * - register skew, port skew
+     - 0.332 ns, 0.171 ns
+     - 0.595 ns, 0.358 ns (``hclk``)
+   * - clock-pin slew, typical corner
+     - 112 ps
+     - 149.8 ps (``u_ahb_registers.commit_index[5]``)
+   * - IR drop, power
+     - 0.150% (1.80 mV), 31.8 mW
+     - 0.406% (4.87 mV), 162.7 mW
+   * - routed cells, cell area
+     - 25,039, 384,613 um2 (53.97% of the rows)
+     - 25,364, 423,125 um2
+   * - spares: clusters, cells, area, share of the logic area
+     - 20, 360, 5,879 um2, 1.92%
+     - 30, 540, 8,818 um2, 2.96%
+   * - farthest register from a cluster
+     - 187.7 um
+     - 241.5 um
+   * - current density, largest ratio
+     - 0.253
+     - 0.300
+   * - base-layer digest
+     - 57,083 instances, sha256 1981054da881882b...
+     - 121,418 instances, sha256 b668267fa54c3645...
+
+The full digests are
+``1981054da881882bdbe2cd6934b3f3633bffb222533cb13cb9dc7bf17f3702d2``
+(partition) and
+``b668267fa54c36453a544a82d6c56ae4acfab6cdbecd1bd695424fbc2dbeac21``
+(top).
+
+The top's ECO stage took three rounds on extracted parasitics:
+
+::
+
+   [INFO FLW-0052] round 1: setup 0.044 ns, hold 0.038 ns, 55 slew or capacitance violations
+   [INFO FLW-0052] round 2: setup 0.156 ns, hold 0.038 ns, 7 slew or capacitance violations
+   [INFO FLW-0052] round 3: setup 0.156 ns, hold 0.038 ns, 6 slew or capacitance violations
+
+The six left are of the flow's own 0.75 ns repair target; sign-off holds
+the library's limits and passed. Its logs hold no parasitics reader
+warning, and no trunk wire was lost.
+
+Project checks, on the databases and sign-off runs of this build:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - result
+   * - four-state, scan shift (both levels and test), rule reports (both
+       levels and test), utilisation and its test, cell counts (both
+       levels and test), current density (both levels and test),
+       clock-branch test, hand-off check
+     - pass
+   * - flat timing and its test
+     - pass: setup +0.158 ns at slow, hold +0.016 ns at fast; boundary
+       paths +1.594 ns and +0.213 ns
+   * - clock tree
+     - **fail**: insertion 3.102 ns and skew 0.437 ns at slow pass; tree
+       pins at the typical corner over 150 ps, 12 in each partition
+       (236 ps at ``clock_branch_1/A``) and one at the top (156 ps at
+       ``clkbuf_0_hclk/A``)
+   * - spare distance
+     - pass at both levels; its test failed first (below) and passes
+   * - scan timing
+     - failed first (below), then pass: ``scan_enable`` setup +21.046 ns
+       and hold +0.401 ns, capture hold +0.016 ns, every pin reached
+   * - scan-timing test
+     - failed first on one case (below), then pass, 11 cases
+
+The scan-timing check and two tests, last run before a build had spares
+at both levels, judged the spares wrongly on this build, and were fixed on
+it:
+
+* Scan timing counted the spares' SCE pins among those that
+  ``scan_enable`` must reach: 40 flop and 20 gate pins in each partition
+  and 60 and 30 at the top, exactly the spares, stayed unreached since
+  they are tied. They are counted apart now, and the check passes. Its
+  test then missed one case, which tied the SCE of the first clock gate in
+  the top's netlist, a spare; the case now takes the first gate that is
+  not a spare.
+* The spare-distance test could not write three of its damaged copies,
+  since odb refuses to destroy or disconnect a dont_touch spare
+  (``ODB-0362``), and two of its expected lines were stale. The damage
+  script clears the mark first.
+
+The clock script fails on the copies that long branches get in the
+partition (section Long tree branches, below). Each copy is fed
+from its original driver's input net and stands among the far loads:
+
+::
+
+   func_typ clk tree-pin over 236 ps u_partition3/clock_branch_1/A
+   func_typ clk tree-pin over 233 ps u_partition3/clock_branch_2/A
+   func_typ clk tree-pin over 224 ps u_partition3/clock_branch_3/A
+   func_typ hclk tree-pin over 156 ps clkbuf_0_hclk/A
+
+Design review case ad foresaw it; a second global route and check inside
+the clock-tree stage was not written, and the partition's earlier builds
+did not run the clock script, which needs both levels' sign-off. The
+registers' own clock pins stay under sign-off's bar (112 ps). The item is
+in ``signoff/pending``.
+
+.. image:: images/top_release_1_1_final.png
+
+.. image:: images/spare_map_top.png
+
+The top of the release build as routed, and its spare clusters (red) over
+its partitions (grey) and registers (blue). The partition's pictures are
+in the first checkout's results below; its databases are the same.
+
+Hand-off: ``make handoff`` and ``make handoff-check`` passed in the release
+checkout (21 files, 252 MB), with 360 spares in the partition's netlist and
+parasitics and 540 in the top's. ``make handoff-test`` passed its
+16 cases, among them a spare renamed in the partition's netlist.
+
+First checkout
+--------------
 
 ``make signoff`` started in a fresh clone at 22adc04 with ``build/`` empty,
 and five fixes were pulled into that checkout while it ran, each once the
@@ -52,7 +229,7 @@ ECO stage that read the finished build, none of them an input of a level
 stage.
 
 Long tree branches
-------------------
+~~~~~~~~~~~~~~~~~~
 
 Release 1.0 gave each clock-tree input whose slew at the slow corner read
 over 0.25 ns on global-route parasitics a buffer in series halfway along
@@ -104,7 +281,7 @@ longest branches. The plan's new rule was read again by a fresh reviewer
 (design review, cases ad to aj).
 
 Fabric clock gates
-------------------
+~~~~~~~~~~~~~~~~~~
 
 The top of the second build stopped at the route stage's entry check:
 
@@ -135,7 +312,7 @@ plan's new rule was read by a fresh reviewer (design review, cases ak to
 ao).
 
 Legalising the ECO's changes
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The partition's second ECO round of the second build stopped:
 
@@ -157,7 +334,7 @@ path (``FLW-0054``) and went on:
    [INFO FLW-0050] round 2 changed 33 cells and routes 47 nets again
 
 Trunk wire lost in the ECO
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.0 put back a trunk wire that the top's second ECO round lost
 (``FLW-0073``), without a cause. The round was replayed from the first
@@ -182,7 +359,7 @@ wire. The wire copy stays as a guard, because the global router also clears
 every wire across a congested area, special or not.
 
 Other changes
--------------
+~~~~~~~~~~~~~
 
 * Nets that the clock-tree stages make take their driver's name with the
   suffix ``_net``. In release 1.0 482 such nets at the top and 5 in the
@@ -208,8 +385,8 @@ Other changes
 
      fail listed: 2 [[allow]] names that match no finding: constant_output spare_*, unread_input spare_*
 
-Results
--------
+Results of the first checkout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The partition was signed off on this build; the top was still in its ECO
 stage when this record was written, and is not signed off.

@@ -11,7 +11,7 @@ coefficients in five 512x64 SRAMs. The top level (`thp_top`) holds the
 distributor, the merge, the power monitor and an AHB-Lite slave through which
 firmware writes coefficients in service. The process is IHP SG13G2.
 
-![Routed top level with four partitions, release 1.0](runs/images/top_release_second_final.png)
+![Routed top level with four partitions, release 1.1](runs/images/top_release_1_1_final.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the integration notes in `doc/integration.rst` and the
@@ -19,88 +19,89 @@ review of the plan in `doc/design_review.rst`.
 
 ## Status
 
-Release 1.1 adds spare cells for metal-only ECOs at both levels, a
-metal-only ECO stage, and the items that release 1.0 left open. Its build,
-`make signoff` in a fresh checkout with `build/` empty, is not finished:
-at the time of this commit the partition is signed off and the top is
-still being built (`runs/release_1_1.rst`). Every database of the build is
-the one a clean run at commit 52fd7cf gives.
-
-- `thp_partition` at 52fd7cf: **SIGNOFF PASS**, and `signoff run --release`
-  passes. Its own checks pass: spare distance, cell counts with the spare
-  share, utilisation and current density.
-- `thp_top` at 52fd7cf: built through placement, clock tree, global and detailed routing; its ECO stage was routing its second round's changes at the time of this commit (on extracted parasitics, round 1: setup -0.094 ns, hold +0.041 ns; round 2: setup +0.124 ns, hold +0.041 ns, 12 slew or capacitance violations of the flow's 0.75 ns target), and it has not been signed off. Release 1.1 is therefore not signed
-  off. The last signed-off top is release 1.0's (below), which has no spare
-  cells; its figures are marked as such in the targets table.
-- `signoff/pending` holds one row, of the project's own: the top's spare
-  distance (below). No check of the sign-off command has failed on this
-  build.
+Release 1.1 is not signed off. Its `make signoff`, in a fresh clone with
+`build/` empty, gave SIGNOFF PASS for `thp_partition` (30 checks) and
+`thp_top` (31, the sign-off record among them), `signoff run --release`
+passed at both levels, and every project check passed but the clock
+script's: at the typical corner it reads up to 236 ps at 12 pins of each
+partition's tree and 156 ps at the top's `hclk` root buffer input, over
+its 150 ps bar (`signoff/pending`, and below). Every database of that
+build is the one a clean run at commit 3d59098 gives
+(`runs/release_1_1.rst`).
 
 Closed in release 1.1:
 
-- Spare cells. 20 clusters in each partition and 29 at the top, 18 cells
+- Spare cells. 20 clusters in each partition and 30 at the top, 18 cells
   each (two scan flops with reset, a clock gate, ten gates, a tie-high, an
   antenna diode and four tie-lows), placed and fixed before the design's
-  cells. In the partition every register lies within 187.7 um of a
-  cluster, and the spares take 1.92% of its logic cell area; the map is
-  `runs/images/spare_map_partition.png`. At the top 29 clusters are placed (2.87% of its logic cell area), and
-  on the placed top five registers of the north strip lie 250.5 to
-  260.5 um from a cluster, over the bar (open, below).
+  cells. Every register lies within 187.7 um of a cluster in the partition
+  and within 241.5 um at the top, and the spares take 1.92% and 2.96% of
+  the logic cell area (`runs/images/spare_map_partition.png`,
+  `runs/images/spare_map_top.png`). The top's grid runs its columns to the
+  core's north edge and holds the north strip between them: the first
+  grid, with the strip across the whole core, left registers there 260.5 um
+  from a cluster.
 - Metal-only ECO stage (`make metal-eco`): a text patch on the routed
   database, the changed nets routed again, trunk wires compared, no cell
-  added, moved or resized. It was developed on a copy of release 1.0's
-  routed top with one spare buffer added: there a neutral patch passed
-  sign-off's `frozen` and `routing` checks and a patch that resizes one
-  cell failed `frozen` (`runs/metal_eco_qualification.rst`). Its
-  qualification on release 1.1's routed top, with equiv, DRC, LVS and slack
-  as well, waits for that top.
+  added, moved or resized. Qualified on a copy of release 1.1's routed top:
+  a neutral patch passed sign-off's `frozen`, equiv, routing, DRC, LVS and
+  slack, and a patch that resizes one cell failed `frozen`
+  (`runs/metal_eco_qualification.rst`).
 - The lost trunk wire in the ECO (`FLW-0033`). After a detailed route the
   router stays loaded in the session, and the next incremental global route
   renews pin access around each moved or resized cell, which takes the wire
   off every net on those pins. Trunk nets are now held special while the
   incremental route ends; the wire copy, now shared with the global-route
   stage, stays as a guard.
-- The top enters detailed routing under the partition's rule: within
-  0.1 ns of setup, where it had allowed 0.25 ns, and, at both levels, now
-  within 0.05 ns of hold (the third build's top left global routing at
-  +0.001 ns of setup and -0.013 ns of hold).
+- Both levels enter detailed routing under the same rule: within 0.1 ns
+  of setup, where the top had allowed 0.25 ns, and within 0.05 ns of hold.
 - Nets made by the clock-tree stages carry names apart from their
   instances, so the ECO's parasitics reader warns no more (`STA-1652`: 936
   and 1,001 warnings in release 1.0), and any reader warning now stops a
   stage.
-- The flow's -0.037 ns of hold at the top's slow corner is a false miss:
-  `scan_in[17]` to `u_distributor.hold_data[140]`, whose fixed `-min` budget
-  in the flow's two-corner session counts from the fast corner's mean clock
-  arrival at the slow corner too. Sign-off reads +1.571 ns there.
+- The flow's -0.037 ns of hold at the top's slow corner in release 1.0 is
+  a false miss: `scan_in[17]` to `u_distributor.hold_data[140]`, whose
+  fixed `-min` budget in the flow's two-corner session counts from the fast
+  corner's mean clock arrival at the slow corner too. Sign-off read
+  +1.571 ns there.
 - `scan_enable` and the test-mode capture paths are timed at both levels
-  and flat at the 40 ns period (`make scan-timing`). On release 1.0's
-  databases every scan-enable and clock-gate test-enable pin was reached,
-  with at least +20.97 ns of setup and +0.514 ns of hold for `scan_enable`
-  and +0.036 ns of hold on the capture paths; release 1.1 is timed by
-  `make signoff` once its top is signed off.
+  and flat at the 40 ns period (`make scan-timing`). On release 1.1 every
+  scan-enable and clock-gate test-enable pin of the design is reached, with
+  at least +21.046 ns of setup and +0.401 ns of hold for `scan_enable`, and
+  the capture paths hold by +0.016 ns. The spares' pins are tied and on no
+  chain, and are counted apart.
 - The partition's worst path, SRAM0's read into its capture register,
   widened its margin to +0.265 ns at sign-off (+0.094 ns in release 1.0).
   No cluster lies within 35.12 um of an SRAM's pin edge.
-- What no run of this project analyses is stated below and in the
-  integration notes.
+- What no run analyses is stated below and in the integration notes, with
+  an own estimate of average current density in the supply straps, their
+  vias and the main-clock wires.
 
 Open:
 
-- Release 1.1's top is not signed off: its build was still in the ECO
-  stage at the time of this commit, after four restarts (below and in
-  `runs/release_1_1.rst`). Its sign-off, the flat and clock checks, the
-  scan-timing and current-density checks on release 1.1, and the hand-off
-  with the spares follow from `make signoff` and `make handoff` on this
-  commit.
-- The top's spare grid misses the 250 um bar in the north strip (260.5 um
-  on the placed top). The strip needs a pitch of 350 um, six clusters and
-  2.97% of the top's logic area; the plan says so, and the flow keeps the
-  built pitch until the next build of the top.
-- The metal-only ECO stage is not yet qualified on release 1.1's top: the
-  frozen pass of a neutral patch and the frozen fail of a resize were shown
-  on a copy of release 1.0's top with one spare added, and equiv, DRC, LVS
-  and slack on an ECO build have not been run.
-
+- Clock-tree slew. Each partition's long tree branches get a copy of their
+  driver, fed from the driver's input net and placed among the far loads,
+  456 to 771 um from the driver. That wire now reaches the copies' inputs,
+  which read 224 to 236 ps at the typical corner (12 pins in each
+  partition), and the top's `hclk` root buffer input reads 156 ps; the bar
+  is 150 ps. Design review case ad foresaw it. Sign-off's own clock-pin
+  slew passes (112 ps and 149.8 ps), and flat insertion and skew pass. The
+  next build of both levels repairs these pins in the clock-tree stage.
+- Spare flops on `hclk`. Only the north strip's five clusters hold an
+  `hclk` flop, and 212 of the top's 618 `hclk` registers (in the west
+  column's north end and the strip's corners) lie over 250 um from one
+  (design review, case ar). A fix there would move a `clk` spare flop's
+  clock pin to an `hclk` leaf net in metal. The next build gives each
+  cluster near `hclk` registers an `hclk` flop.
+- A clock gate that drives a long branch of the partition's tree gets a
+  series buffer, not a copy with its enables (design review, case at). The
+  copy was written, but it changed the top's clock-tree database through
+  the placer's mirroring although the top never reaches it, so it waits for
+  the next build. In release 1.1 every such driver is a buffer.
+- Margins that a later change can use up: the top's clock-pin slew is
+  149.8 ps against sign-off's 150 ps (`u_ahb_registers.commit_index[5]`,
+  typical corner), and its spares are 2.96% of the logic cell area
+  against a 3% bar.
 - The partition's SDC keeps its port budgets at the register that
   `at_mean_arrival` names in the flow's sessions. The top's fixed-number
   form was tried: OpenSTA holds one input delay a port and edge, so the
@@ -108,9 +109,6 @@ Open:
   repair chased 0.8 ns of false hold on the coefficient port, and setup fell
   to -0.264 ns after global routing (`runs/partition_port_budgets.rst`).
   Exact budgets at every corner need one SDC mode per corner in the flow.
-- The long-branch rule of the clock tree copies a branch's driver, and does
-  not yet refuse a clock gate as the driver (design review, case aj); in
-  this build every such driver was a buffer.
 - The mutant survivors of release 1.0 remain: in the partition's control
   draw four survive the design's own bench (16 of 20, the bar 14), and at
   the top two of 30. A probe found no test that can catch any of them
@@ -129,48 +127,48 @@ as a goal.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | at least 117.5 Mtone/s | 117.51 Mtone/s | partition sign-off (bench workload), release 1.1, 52fd7cf |
-| west-to-east latency | at most 24 cycles, constant | 22 cycles for every tone | partition sign-off, release 1.1, 52fd7cf |
-| partition setup, slow corner, max RC, 5% OCV | met at 8.51 ns | +0.265 ns (SRAM0 read to its capture register; +0.094 ns in release 1.0) | partition sign-off, release 1.1, 52fd7cf |
-| partition hold, fast corner, min RC | met | +0.020 ns | partition sign-off, release 1.1, 52fd7cf |
-| top setup and hold, partitions by their views | met | setup +0.160 ns, hold +0.048 ns | top sign-off, release 1.0 second build (no spares), df11869 |
-| flat setup and hold, both levels, sign-off's parasitics | met | setup +0.119 ns at slow, hold +0.046 ns at fast; across the partition boundary +1.568 ns and +0.190 ns | flat timing, release 1.0 second build (no spares), df11869 |
-| scan enable and test-mode capture at 40 ns, per level and flat | met, 25% port budgets | scan enable: setup +20.971 ns, hold +0.366 ns, every scan-enable and clock-gate test-enable pin reached; capture: setup +24.260 ns, hold +0.036 ns | scan timing script, release 1.0 second build (no spares), df11869 |
-| main-clock insertion delay, flat | at most 5.1 ns | 3.157 ns slow, 2.000 typical, 1.375 fast | clock script, release 1.0 second build (no spares), df11869 |
-| main-clock skew, flat | at most 0.6 ns | 0.511 ns slow, 0.312 typical, 0.208 fast; release 1.1 partition alone: register skew 0.332 ns (sign-off) | clock script, release 1.0 second build (no spares), df11869; partition sign-off, release 1.1, 52fd7cf |
-| port skew at the port registers | sign-off's bar, 0.5 ns | partition 0.171 ns (release 1.1); top 0.327 ns (`hclk`, release 1.0 second build (no spares), df11869) | sign-off |
-| clock-pin slew, typical corner | at most 150 ps | partition 112 ps (release 1.1); top 108 ps (release 1.0 second build (no spares), df11869) | sign-off |
-| slew at every pin of the main-clock tree, typical corner (the clock script's own bar) | at most 150 ps | 136 ps | clock script, release 1.0 second build (no spares), df11869 |
-| static IR drop | 2% partition, 1% top | partition 0.150% (1.80 mV, release 1.1); top 0.389% (4.67 mV, release 1.0 second build (no spares), df11869) | sign-off, feed points where the chip's straps cross |
-| power, workload run | | partition 31.8 mW (release 1.1); top 159.3 mW with the four partitions (release 1.0 second build (no spares), df11869) | sign-off |
-| average current density, supply straps, vias and main-clock wires | within the kit's DC limits (own estimate) | largest ratio 0.253 partition (release 1.1, 52fd7cf); 0.29 top (release 1.0 second build (no spares), df11869) | current-density script |
-| partition standard-cell utilisation | 53%, within one 15.12 um step (51.3% to 54.8%) | 53.97% routed with the spares (384,613 um2 of cells) | utilisation script, release 1.1, 52fd7cf |
-| spare cells, every register within 250 um of a cluster | at most 250 um | partition 187.7 um; top 260.5 um on the placed top, **fails** (five registers of the north strip over 250 um) | spare-distance script, release 1.1, 52fd7cf |
-| spare area | 1% to 3% of the logic cell area | partition 1.92% (20 clusters, 5,879 um2); top 2.87% (29 clusters, 8,523 um2, placed top) | cell-count script, release 1.1, 52fd7cf |
-| metal-only ECO stage | a neutral patch passes frozen, equiv, routing, DRC, LVS and slack; a resize fails frozen | on a copy of release 1.0's top with one spare added: neutral patch passed frozen and routing, resize failed frozen; equiv, DRC, LVS and slack not run, and not yet qualified on release 1.1's top | ECO stage development |
-| partition outline | about 1.6:1, die area goal 1,614,000 to 1,664,000 um2 | 1,617.6 x 1,013.04 um (1.60:1, 1,638,694 um2) | partition sign-off, release 1.1, 52fd7cf |
-| top outline | partitions stacked north to south, die area goal 8,315,000 to 8,552,000 um2 | 1,950.24 x 4,324.32 um (8,433,462 um2) | top sign-off, release 1.1, 52fd7cf |
+| throughput | at least 117.5 Mtone/s | 117.51 Mtone/s | partition and top sign-off (bench workload), release 1.1, 3d59098 |
+| west-to-east latency | at most 24 cycles, constant | 22 cycles for every tone | partition and top sign-off, release 1.1, 3d59098 |
+| partition setup, slow corner, max RC, 5% OCV | met at 8.51 ns | +0.265 ns (SRAM0 read to its capture register; +0.094 ns in release 1.0) | partition sign-off, release 1.1, 3d59098 |
+| partition hold, fast corner, min RC | met | +0.020 ns | partition sign-off, release 1.1, 3d59098 |
+| top setup and hold, partitions by their views | met | setup +0.158 ns, hold +0.016 ns | top sign-off, release 1.1, 3d59098 |
+| flat setup and hold, both levels, sign-off's parasitics | met | setup +0.158 ns at slow, hold +0.016 ns at fast; across the partition boundary +1.594 ns and +0.213 ns | flat timing, release 1.1, 3d59098 |
+| scan enable and test-mode capture at 40 ns, per level and flat | met, 25% port budgets | scan enable: setup +21.046 ns, hold +0.401 ns, every scan-enable and clock-gate test-enable pin reached (spares, tied, counted apart); capture: setup +24.258 ns, hold +0.016 ns | scan timing script, release 1.1, 3d59098 |
+| main-clock insertion delay, flat | at most 5.1 ns | 3.102 ns slow, 1.973 typical, 1.364 fast | clock script, release 1.1, 3d59098 |
+| main-clock skew, flat | at most 0.6 ns | 0.437 ns slow, 0.276 typical, 0.192 fast; partition register skew 0.332 ns (sign-off) | clock script, partition sign-off, release 1.1, 3d59098 |
+| port skew at the port registers | sign-off's bar, 0.5 ns | partition 0.171 ns; top 0.358 ns (`hclk`) | sign-off, release 1.1, 3d59098 |
+| clock-pin slew, typical corner | at most 150 ps | partition 112 ps; top 149.8 ps (`u_ahb_registers.commit_index[5]`) | sign-off, release 1.1, 3d59098 |
+| slew at every pin of the main-clock tree, typical corner (the clock script's own bar) | at most 150 ps | **fails**: 236 ps at the input of each partition's long-branch copies (12 pins of each partition over), 156 ps at the top's `hclk` root buffer input | clock script, release 1.1, 3d59098 |
+| static IR drop | 2% partition, 1% top | partition 0.150% (1.80 mV); top 0.406% (4.87 mV) | sign-off, feed points where the chip's straps cross, release 1.1, 3d59098 |
+| power, workload run | | partition 31.8 mW; top 162.7 mW with the four partitions | sign-off, release 1.1, 3d59098 |
+| average current density, supply straps, vias and main-clock wires | within the kit's DC limits (own estimate) | largest ratio 0.253 partition, 0.300 top | current-density script, release 1.1, 3d59098 |
+| partition standard-cell utilisation | 53%, within one 15.12 um step (51.3% to 54.8%) | 53.97% routed with the spares (384,613 um2 of cells) | utilisation script, release 1.1, 3d59098 |
+| spare cells, every register within 250 um of a cluster | at most 250 um | partition 187.7 um; top 241.5 um | spare-distance script, release 1.1, 3d59098 |
+| spare area | 1% to 3% of the logic cell area | partition 1.92% (20 clusters, 5,879 um2); top 2.96% (30 clusters, 8,818 um2) | cell-count script, release 1.1, 3d59098 |
+| metal-only ECO stage | a neutral patch passes frozen, equiv, routing, DRC, LVS and slack; a resize fails frozen | ECO_TARGET | ECO stage qualification on release 1.1's top |
+| partition outline | about 1.6:1, die area goal 1,614,000 to 1,664,000 um2 | 1,617.6 x 1,013.04 um (1.60:1, 1,638,694 um2) | partition sign-off, release 1.1, 3d59098 |
+| top outline | partitions stacked north to south, die area goal 8,315,000 to 8,552,000 um2 | 1,950.24 x 4,324.32 um (8,433,462 um2) | top sign-off, release 1.1, 3d59098 |
 | channels between partitions | at most 60 um | 30.24 um | top floorplan |
-| cells, partition | about 19,000 | 19,096 logic cells; 20,363 synthesised, 25,039 routed (360 spares) | release 1.1, 52fd7cf |
-| cells, top | about 14,000 | 15,450 logic cells; 16,540 synthesised, 24,670 routed (release 1.0 second build (no spares), df11869) | |
-| cells, all levels | about 90,000 | 91,834 logic cells; 4 x 25,039 partition cells of release 1.1 and 24,670 top cells of release 1.0 routed | |
+| cells, partition | about 19,000 | 19,096 logic cells; 20,363 synthesised, 25,039 routed (360 spares) | release 1.1, 3d59098 |
+| cells, top | about 14,000 | 15,450 logic cells; 16,540 synthesised, 25,364 routed (540 spares) | release 1.1, 3d59098 |
+| cells, all levels | about 90,000 | 91,834 logic cells; 4 x 25,039 partition cells and 25,364 top cells routed | top sign-off, release 1.1, 3d59098 |
 | SRAM macros | 20 | 20 | both levels |
-| line and branch coverage | 90% | 100% and 100% at both levels | sign-off, release 1.1, 52fd7cf |
-| bench mutants, partition | 85% all, 70% control | 100% all, 95% control (19 of 20; 16 of 20 by the design's bench alone, which binds at a release) | partition sign-off, release 1.1, 52fd7cf |
-| bench mutants, top | 85% all, 70% control | 28 of 30, 20 of 20 | top sign-off, release 1.0 second build (no spares), df11869 |
-| DRC, LVS, antennas | clean | partition clean (release 1.1); top clean (release 1.0 second build (no spares), df11869, the partitions as black boxes, passed in their own run) | sign-off |
-| rule reports | clean | partition clean (release 1.1); top clean (release 1.0 second build (no spares), df11869) | rule reports |
-| scan shift through every chain | every bit | partition 4 x 583 flops, spares on none (release 1.1); top 20 chains (release 1.0 second build (no spares), df11869) | scan shift script |
+| line and branch coverage | 90% | 100% and 100% at both levels | sign-off, release 1.1, 3d59098 |
+| bench mutants, partition | 85% all, 70% control | 100% all, 95% control (19 of 20; 16 of 20 by the design's bench alone, which binds at a release) | partition sign-off, release 1.1, 3d59098 |
+| bench mutants, top | 85% all, 70% control | 28 of 30, 20 of 20 | top sign-off, release 1.1, 3d59098 |
+| DRC, LVS, antennas | clean | clean at both levels (the top with the partitions as black boxes, passed in their own run) | sign-off, release 1.1, 3d59098 |
+| rule reports | clean | clean at both levels | rule reports, release 1.1, 3d59098 |
+| scan shift through every chain | every bit | partition 4 x 583 flops, top 20 chains; no spare on a chain | scan shift script, release 1.1, 3d59098 |
 | four-state reset check | no unknown control output | pass (RTL, Icarus; run in CI and in the build) | four-state script |
 
-Partition figures come from release 1.1 (`runs/release_1_1.rst`), whose
-databases a clean run at commit 52fd7cf gives; top and flat figures marked
-release 1.0 come from its second build (`runs/release_1_0_second_build.rst`,
-databases at df11869), whose top has no spare cells; the four-state check
-runs on the RTL. `runs/signoff.csv` holds the
-recorded figures of the sign-off runs. Hold figures at the fast corner on
-the SRAM pins rest on the kit's only fast SRAM view, which is characterised
-at -55 C while the corner is -40 C (plan, section Clocks, gating and scan).
+Every figure comes from release 1.1's release build (`runs/release_1_1.rst`),
+whose databases a clean run at commit 3d59098 gives, except the ECO
+stage's, which come from its qualification runs
+(`runs/metal_eco_qualification.rst`), and the four-state check, which runs
+on the RTL. `runs/signoff.csv` holds the recorded figures of the sign-off
+runs. Hold figures at the fast corner on the SRAM pins rest on the kit's
+only fast SRAM view, which is characterised at -55 C while the corner is
+-40 C (plan, section Clocks, gating and scan).
 
 ## Checks of the project's own
 
@@ -181,18 +179,19 @@ parasitics of the last sign-off run of each level.
 | command | what it checks | result |
 |---|---|---|
 | `make four-state` | no control output of the top (and each partition's `line_valid`) is X or Z after reset, with X on every input during reset (Icarus, RTL) | pass (RTL, Icarus; run in CI) |
-| `make scan-shift-LEVEL` | a pattern of twice the longest chain through every chain of the final netlist, in shift mode (Verilator) | pass: partition (release 1.1), top (release 1.0 second build, df11869) |
-| `make rule-reports-LEVEL` | no main-clock trunk wire below Metal4 beyond pin access, no block wire on a reserved Metal5 track, every listed master padded, TopMetal2 by the kit's TM2.bR | pass: partition (release 1.1), top (release 1.0 second build, df11869) |
-| `make flat-timing` | setup and hold over both levels' netlists with each copy's SPEF from sign-off, in func and shift at every corner (OpenSTA) | pass on release 1.0 second build, df11869: setup +0.119 ns, hold +0.046 ns, boundary paths +1.568 and +0.190 ns |
-| `make clock-tree` | main-clock insertion delay and skew over all levels at every corner, and the slew at every clock pin and every pin of the tree at every corner and mode | pass on release 1.0 second build, df11869: insertion 3.157 ns, skew 0.511 ns (slow); worst tree pin 136 ps at the typical corner |
-| `make utilisation` | the partition's routed standard-cell utilisation within one outline step of 53% | pass, 53.97% with the spares |
-| `make cell-counts-LEVEL` | cells by unit and by origin (repairs, ties, clock tree, diodes, spares) at synthesis, placement and routing, and the spare area within 1% to 3% of the logic cell area | pass: partition 1.92% (release 1.1); top 2.87% (29 clusters, 8,523 um2, placed top) |
-| `make spare-distance-LEVEL` | every register within 250 um of a spare cluster; every spare of its master, fixed, tied and unloaded | pass: partition, farthest register 187.7 um (release 1.1); top **fails** on its placement, 260.5 um |
-| `make scan-timing` | `scan_enable` to every scan flop and clock gate with `test_mode` live or held, and the test-mode capture paths, at 40 ns, per level and flat, at the slow and fast corners (OpenSTA) | pass on release 1.0 second build, df11869: scan enable setup +20.971 ns, hold +0.366 ns; capture hold +0.036 ns |
-| `make current-density-LEVEL` | average current in the supply straps, their vias and the main-clock wires against the technology LEF's DC limits, at the workload's power | pass: largest ratio 0.253 (partition, release 1.1), 0.29 (top, release 1.0 second build, df11869) |
-| `make handoff-check` | the hand-off views agree: pins, directions and widths in the LEF, every Liberty, the netlist and the pin order; the LEF's size; every Liberty loads | pass |
+| `make scan-shift-LEVEL` | a pattern of twice the longest chain through every chain of the final netlist, in shift mode (Verilator) | pass at both levels (release 1.1) |
+| `make rule-reports-LEVEL` | no main-clock trunk wire below Metal4 beyond pin access, no block wire on a reserved Metal5 track, every listed master padded, TopMetal2 by the kit's TM2.bR | pass at both levels (release 1.1) |
+| `make flat-timing` | setup and hold over both levels' netlists with each copy's SPEF from sign-off, in func and shift at every corner (OpenSTA) | pass (release 1.1): setup +0.158 ns, hold +0.016 ns, boundary paths +1.594 and +0.213 ns |
+| `make clock-tree` | main-clock insertion delay and skew over all levels at every corner, and the slew at every clock pin and every pin of the tree at every corner and mode | **fails** (release 1.1): insertion 3.102 ns and skew 0.437 ns (slow) pass; tree pins at 236 ps (`clk`, 12 in each partition) and 156 ps (`hclk`) at the typical corner, over 150 ps |
+| `make utilisation` | the partition's routed standard-cell utilisation within one outline step of 53% | pass, 53.97% with the spares (release 1.1) |
+| `make cell-counts-LEVEL` | cells by unit and by origin (repairs, ties, clock tree, diodes, spares) at synthesis, placement and routing, and the spare area within 1% to 3% of the logic cell area | pass: partition 1.92%, top 2.96% (release 1.1) |
+| `make spare-distance-LEVEL` | every register within 250 um of a spare cluster; every spare of its master, fixed, tied and unloaded | pass: farthest register 187.7 um (partition), 241.5 um (top) (release 1.1) |
+| `make scan-timing` | `scan_enable` to every scan flop and clock gate with `test_mode` live or held, and the test-mode capture paths, at 40 ns, per level and flat, at the slow and fast corners (OpenSTA); spares, tied and on no chain, are counted apart | pass (release 1.1): scan enable setup +21.046 ns, hold +0.401 ns; capture hold +0.016 ns |
+| `make current-density-LEVEL` | average current in the supply straps, their vias and the main-clock wires against the technology LEF's DC limits, at the workload's power | pass: largest ratio 0.253 (partition), 0.300 (top) (release 1.1) |
+| `make clock-branch-test` | the clock-tree stage copies only a buffer as a long branch's driver | pass |
+| `make handoff-check` | the hand-off views agree: pins, directions and widths in the LEF, every Liberty, the netlist and the pin order; the LEF's size; every Liberty loads; the spare instances of each level in its netlist and every SPEF | pass (release 1.1: 21 files; 360 and 540 spares) |
 | `make ir-sources-LEVEL` | writes the IR feed points that sign-off reads, which sign-off holds to the committed list | |
-| `make fingerprint-LEVEL` | writes a digest of the level's base layers, which an ECO release's rebuilt base must match | recorded in `runs/release_1_1.rst` |
+| `make fingerprint-LEVEL` | writes a digest of the level's base layers, which an ECO release's rebuilt base must match | partition 57,083 instances, sha256 1981054d...; top 121,418 instances, sha256 b668267f... (release 1.1; full digests in `runs/release_1_1.rst`) |
 | `make spare-map-LEVEL` | draws the spare clusters over the level's macros and registers | `runs/images/spare_map_*.png` |
 
 No constraint limits the slew on clock paths (`set_max_transition
@@ -235,7 +234,7 @@ the reference model and the rule generator.
 | `make gds-thp_top` | the top the same way, against the partition's routed views |
 | `make early` | `signoff run --early` on the placed partition and the top's netlist |
 | `make floorplan-check` | holds the placed partition to the floorplan and scan targets, and shows the check failing on damaged inputs |
-| `make ci` | what `.ci/run` runs on every landing: test, the four-state check, partition placement, early sign-off (the top against the placed partition abstract), the floorplan check and the flow's failure checks, each with its bad-input test |
+| `make ci` | what `.ci/run` runs on every landing: test, the four-state check, the clock-branch test, partition placement, early sign-off (the top against the placed partition abstract), the floorplan check and the flow's failure checks, each with its bad-input test |
 | `make rules` | writes the manufacturability rule set again from the installed kit |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command at each level, then the project's checks above; about two hours on 8 threads in the release run |
 | `make handoff` | the hand-off set in `build/handoff/` from the final databases, with its manifest (`make handoff-check` holds it together) |
@@ -246,12 +245,13 @@ checkout if several checkouts share a machine.
 
 ## Release 1.1
 
-Release 1.1 is built from commit 52fd7cf (`runs/release_1_1.rst`). Its
-`make signoff` ran in a fresh clone with `build/` empty. Five fixes were
-pulled into that checkout while it ran, each before the first stage that
-reads it, and the stages whose inputs changed ran again, so every database
-is the one a clean run at 52fd7cf gives. The commits after it change the
-documents, the records, and the checks and the ECO stage that read the
+Release 1.1's figures come from its release build (`runs/release_1_1.rst`):
+`make signoff` in a fresh clone at 9428738 with `build/` empty, into which
+the two commits of the top's spare grid were pulled before the top's first
+stage. In the release checkout at commit 3d59098 every stage of both
+levels is up to date by content, so every database is the one a clean run
+at 3d59098 gives. The commits after it change the documents, the records,
+the sign-off record and pending list, and checks and tests that read the
 finished build; none is an input of a level stage. From a clean clone,
 with `build/` empty:
 
@@ -261,17 +261,16 @@ make handoff     # the hand-off set in build/handoff/, with its manifest
 make handoff-check
 ```
 
-The partition of this build passed `signoff run --release` and its
-project checks. The top of the build had not finished its ECO stage when
-this commit was made, so release 1.1 is not signed off, and its top has
-not been through `signoff run`, the project's top and flat checks, or the
-hand-off. `runs/release_1_1.rst` records where each level stood.
+In the release checkout `signoff run --release` passed at both levels, and
+`make handoff`, `make handoff-check` and `make handoff-test` passed
+(21 files, the spares in every netlist and SPEF). The clock script fails
+(Status, above), so release 1.1 is not signed off.
 
 ## Release 1.0
 
 Release 1.0 was first built at commit ab0b199 (`runs/release_1_0.rst`) with
-two project checks failing. Its second build, from which every figure above
-comes, is commit df11869 for every database. The commits after it change no
+two project checks failing. Its second build, from which release 1.0's
+figures come, is commit df11869 for every database. The commits after it change no
 input of the flow: they add the documents, the emptied pending list and the
 sign-off records of both levels, renewed on these databases
 (`runs/signoff.csv`). From
