@@ -409,11 +409,13 @@ clock gate, both changed before the release build of release 1.1.
        read the 0.26 to 0.31 ns that the far inputs read, and the flow does
        not route the tree again to check it.
      - serious
-     - The copies' inputs are tree pins, held to 150 ps at the typical
-       corner at every corner and mode by the clock script on sign-off's
-       parasitics, which fails the build otherwise. A second global route
-       and check inside the clock-tree stage is not yet written.
-     - ``make clock-tree``, record Release 1.1
+     - Open. The copies' inputs are tree pins, held to 150 ps at the
+       typical corner by the clock script on sign-off's parasitics, and on
+       release 1.1's release build it fails there: the inputs of the three
+       copies read 224 to 236 ps in every partition. A second global route
+       and a repair of those pins inside the clock-tree stage is not yet
+       written.
+     - ``make clock-tree`` (fails), record Release 1.1
    * - ae
      - The copy keeps the branch's depth but not its latency: the long leg
        leaves the driver's net and joins its input net, so near and far

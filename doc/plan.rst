@@ -642,7 +642,13 @@ as each copy is added, or where that net is the clock port's. The clock
 branch report names the form that each branch took. The
 copies' input pins, like every pin of the tree, are held to 150 ps at the
 typical corner by the clock script on the final layout, and the register
-spread by its flat skew bar.
+spread by its flat skew bar. In release 1.1 the spread passes (0.437 ns
+flat at the slow corner) but the copies' inputs do not: each copy stands
+among its far loads, so the long wire now runs on its input net, and the
+inputs read 224 to 236 ps. The stage must repair those pins after it
+places the copies, for example by a repeater on the input net ahead of
+each copy at the same depth on every branch, and check them on a second
+global route.
 
 The top's registers lie in the west and east columns and the north strip,
 around the partitions. The stock tree builder, given the whole top, split
