@@ -58,16 +58,33 @@ patch (``--only frozen,equiv,routing,drc,lvs,slack``):
    PASS  routing      6 of 6 items passed, 304 s
    ERROR lvs          10 of 11 items passed, 454 s
            error inside/thp_partition: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
-NEUTRAL_DRC
+
+DRC in that run checked inside the partitions too, and after 72 minutes its
+decks had not finished; it was stopped.
 
 The top's own configuration finds the partition's passing report of the
 same GDS, but the ECO configuration named none, so LVS could not take the
 partition as a black box. The partition's ``[[macro]]`` in the ECO
 configuration now names the base build's partition report, and the plan
-says the base is signed off when an ECO release rebuilds it. LVS was then
-run again on the same ECO build, with the release build's partition report:
+says the base is signed off when an ECO release rebuilds it. LVS and DRC
+were then run again on the same ECO build. A partition report of another
+build of the same databases does not serve, since its GDS differs in the
+date stamps: with the release build's report LVS gave the same error, and
+with the report of the partition's own sign-off in the scratch copy's
+build it passed:
 
-NEUTRAL_LVS
+::
+
+   PASS  lvs          10 of 10 items passed, 378 s
+           note: black boxes, not checked inside: thp_partition (passed in .../report.json)
+   PASS  drc          3 of 3 items passed, 892 s
+           note: black boxes, not checked inside: thp_partition (passed in .../report.json)
+           note: density was not checked
+
+The patched top's slack in that sign-off run was +0.158 ns of setup at the
+slow corner (+0.1578 against +0.1585 on the base) and +0.016 ns of hold at
+the fast corner, unchanged. DRC's density rules, which a run limited to
+``drc`` leaves out, were not run on the ECO build.
 
 The resize patch: the stage warns and goes on, as a qualification run
 needs, and sign-off's frozen check fails on the changed cell:

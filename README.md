@@ -44,9 +44,11 @@ Closed in release 1.1:
 - Metal-only ECO stage (`make metal-eco`): a text patch on the routed
   database, the changed nets routed again, trunk wires compared, no cell
   added, moved or resized. Qualified on a copy of release 1.1's routed top:
-  a neutral patch passed sign-off's `frozen`, equiv, routing, DRC, LVS and
-  slack, and a patch that resizes one cell failed `frozen`
-  (`runs/metal_eco_qualification.rst`).
+  a neutral patch passed sign-off's `frozen`, equiv, routing, DRC (its
+  density rules not run), LVS and slack, and a patch that resizes one cell
+  failed `frozen` (`runs/metal_eco_qualification.rst`). The ECO's sign-off
+  configuration now names the partition's own sign-off report, without
+  which its LVS could not take the partition as a black box.
 - The lost trunk wire in the ECO (`FLW-0033`). After a detailed route the
   router stays loaded in the session, and the next incremental global route
   renews pin access around each moved or resized cell, which takes the wire
@@ -145,7 +147,7 @@ as a goal.
 | partition standard-cell utilisation | 53%, within one 15.12 um step (51.3% to 54.8%) | 53.97% routed with the spares (384,613 um2 of cells) | utilisation script, release 1.1, 3d59098 |
 | spare cells, every register within 250 um of a cluster | at most 250 um | partition 187.7 um; top 241.5 um | spare-distance script, release 1.1, 3d59098 |
 | spare area | 1% to 3% of the logic cell area | partition 1.92% (20 clusters, 5,879 um2); top 2.96% (30 clusters, 8,818 um2) | cell-count script, release 1.1, 3d59098 |
-| metal-only ECO stage | a neutral patch passes frozen, equiv, routing, DRC, LVS and slack; a resize fails frozen | ECO_TARGET | ECO stage qualification on release 1.1's top |
+| metal-only ECO stage | a neutral patch passes frozen, equiv, routing, DRC, LVS and slack; a resize fails frozen | neutral patch: frozen, equiv, routing, DRC, LVS and slack pass (DRC without its density rules); resize: frozen fails on `base_layers` | ECO stage qualification on release 1.1's top |
 | partition outline | about 1.6:1, die area goal 1,614,000 to 1,664,000 um2 | 1,617.6 x 1,013.04 um (1.60:1, 1,638,694 um2) | partition sign-off, release 1.1, 3d59098 |
 | top outline | partitions stacked north to south, die area goal 8,315,000 to 8,552,000 um2 | 1,950.24 x 4,324.32 um (8,433,462 um2) | top sign-off, release 1.1, 3d59098 |
 | channels between partitions | at most 60 um | 30.24 um | top floorplan |
