@@ -2,9 +2,9 @@ Release 1.1
 ===========
 
 Both levels with the spare clusters, the ECO fixes and the new checks, on
-the frozen RTL, at 8 threads. The release build below is the one that was
-signed off; the builds of the first checkout, further down, found the
-faults that it answers.
+the frozen RTL, at 8 threads. The release build below gives the release's
+figures; the builds of the first checkout, further down, found the faults
+that it answers.
 
 Release build
 -------------
@@ -35,10 +35,11 @@ changed code:
 The same stage in a scratch folder gave the released database at 406c7c0
 (sha256 dff256d9...) and the other one at 920a96e (49716d39...), and a third
 form of the script, with the rule file read inside the branch step, a
-third. The top's clock-tree stage is thus
-repeatable for one script but follows any edit of it, so the check run was
-stopped before global routing finished, the released databases were put
-back, and 3d59098 returns the script to 406c7c0's. The copy of a gate waits
+third. The top's clock-tree stage is thus repeatable for one script but
+follows any edit of it. The check run was stopped before global routing
+had written anything, the top's clock-tree database and stage stamps were
+copied back from the second checkout, whose files are the same, and
+3d59098 returns the script to 406c7c0's. The copy of a gate waits
 for the next build of both levels (design review, case at).
 
 Results
