@@ -293,6 +293,15 @@ routing overflow where a trial was run. DRC is not run before routing.
      - 
      - 
      - 
+   * - Clock-tree slew at the long-branch copies (three trials)
+     - thp_partition
+     - clock tree (trials, global-route parasitics)
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - 
 
 The release build of release 1.1, as routed: the partition, and the top
 with its four partitions (record Release 1.1).

@@ -1,0 +1,64 @@
+Clock-tree slew at the long-branch copies
+=========================================
+
+The clock script failed on release 1.1's release build: at the typical
+corner the inputs of the three driver copies that the partition's
+clock-tree stage adds for long branches read 224 to 236 ps on sign-off's
+parasitics, against 150 ps, in each of the four partitions. Each copy
+stands among its far loads in the channel between SRAM4 and SRAM0
+(y = 600 to 809 um), and is fed from its original's input net, which is
+driven by an ``sg13g2_buf_8`` (``clkbuf_4_5_0_clk_regs``) in the channel
+below SRAM4, at (484.8, 306.2) um. That net crosses SRAM4 and runs up to
+450 um along the channel to reach the copies, so the long wire that the
+copies took off the branch now lies on their input net.
+
+We tried three changes to the clock-tree stage in scratch folders, each
+from the release build's placed partition at 6 threads, and measured
+every clock input pin at the typical corner on global-route parasitics.
+On the release build's own clock-tree database this measure reads the
+copies' inputs at 246 to 262 ps, about 10% above sign-off's figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - clock-tree stage
+     - copies' inputs
+     - worst far load of a copy
+     - register arrivals
+   * - release 1.1: copy among the far loads
+     - 246 to 262 ps
+     - 35 ps
+     - 1.217 to 1.456 ns
+   * - copy halfway between driver and loads
+     - 55 to 116 ps
+     - 276 to 314 ps (a register at 503 ps)
+     - 1.228 to 1.661 ns
+   * - as released, the input net's driver sized up to ``sg13g2_buf_16``
+     - 216 to 228 ps
+     - 34 ps
+     - 1.215 to 1.414 ns
+   * - as released, a repeater halfway ahead of each copy
+     - 154 to 309 ps
+     - 34 ps
+     - 1.232 to 1.546 ns
+
+The halfway points fall inside SRAM4. Detailed placement moved the
+halfway copies and repeaters into the channel below it (y = 381.8 um), so
+the long crossing stayed on whichever net came after them. A stronger
+driver takes only 13% off, because the wire's own resistance and
+capacitance dominate. The repair the next build needs is therefore a
+buffer on a legal site where the net leaves the driver's channel, below
+the crossing point, with the crossing and the run along the far channel
+on its output, and a second global route in the stage to check every
+tree pin against 150 ps before the tree is handed on. The same stage must
+keep the register spread, which the last row already widens by 90 ps.
+
+At the top, the ``hclk`` root buffer ``clkbuf_0_hclk`` stands 963 um west
+of the ``hclk`` pin and is fed by the port's own net, so its input reads
+156 ps. A buffer beside the pin, as the fabric clock gates already have,
+is the planned fix.
+
+None of these changes is in release 1.1. The scripts of the trials are
+not kept; each is a few lines in the long-branch step of the clock-tree
+stage.
