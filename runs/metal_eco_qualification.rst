@@ -4,9 +4,10 @@ Metal-only ECO stage qualification
 The metal-only ECO stage (``make metal-eco``, plan section Spare cells and
 metal-only ECOs) was qualified on a scratch copy of release 1.1's routed
 top, in a build folder of its own (``build/eco-qualification``), with two
-patches. Neither is part of the release. The copy is the top of the
-release build, whose databases are byte-identical to those of the clean
-build that was signed off (record Release 1.1). The stage ran at 6 threads
+patches. Neither is part of the release. The copy comes from the second
+checkout that was built beside the release build, whose databases are
+byte-identical to the release build's (record Release 1.1). The stage ran
+at 6 threads
 for the neutral patch and 4 for the resize, and sign-off ran with
 ``signoff/thp_top_eco.toml``, whose ``[frozen]`` table starts from the
 copied base and keeps its base layers, clock tree, ports, pins, pin order,
@@ -70,8 +71,8 @@ says the base is signed off when an ECO release rebuilds it. LVS and DRC
 were then run again on the same ECO build. A partition report of another
 build of the same databases does not serve, since its GDS differs in the
 date stamps: with the release build's report LVS gave the same error, and
-with the report of the partition's own sign-off in the scratch copy's
-build it passed:
+with the report of a sign-off run on the second checkout's own partition
+GDS it passed:
 
 ::
 
