@@ -46,7 +46,8 @@ Results
 ~~~~~~~
 
 Both levels passed the sign-off command in ``make signoff`` and again with
-``--release``. Every project check passed but the clock script's.
+``--release``. Every project check passed but the clock script's, and the
+flat-timing test misses one case because of it.
 
 .. list-table::
    :header-rows: 1
@@ -117,12 +118,19 @@ Project checks, on the databases and sign-off runs of this build:
      - result
    * - four-state, scan shift (both levels and test), rule reports (both
        levels and test), utilisation and its test, cell counts (both
-       levels and test), current density (both levels and test),
-       clock-branch test, hand-off check
+       levels), current density (both levels and test), clock-branch
+       test, hand-off check
      - pass
-   * - flat timing and its test
+   * - flat timing
      - pass: setup +0.158 ns at slow, hold +0.016 ns at fast; boundary
        paths +1.594 ns and +0.213 ns
+   * - flat-timing test
+     - **fail**, one listed miss of 14 cases: ``top_clock_slew`` raises the
+       top's clock wire capacitance and expects the clock script's
+       ``hclk`` tree-pin slew line, which the good inputs give too, since
+       they fail it (156 ps)
+   * - cell-counts test
+     - failed first (below), then pass
    * - clock tree
      - **fail**: insertion 3.102 ns and skew 0.437 ns at slow pass; tree
        pins at the typical corner over 150 ps, 12 in each partition
@@ -136,7 +144,7 @@ Project checks, on the databases and sign-off runs of this build:
    * - scan-timing test
      - failed first on one case (below), then pass, 11 cases
 
-The scan-timing check and two tests, last run before a build had spares
+The scan-timing check and three tests, last run before a build had spares
 at both levels, judged the spares wrongly on this build, and were fixed on
 it:
 
@@ -149,8 +157,9 @@ it:
   not a spare.
 * The spare-distance test could not write three of its damaged copies,
   since odb refuses to destroy or disconnect a dont_touch spare
-  (``ODB-0362``), and two of its expected lines were stale. The damage
-  script clears the mark first.
+  (``ODB-0362``), and two of its expected lines were stale. The
+  cell-count test's ``spares_removed`` case stopped the same way. Both
+  damage scripts clear the mark first.
 
 The clock script fails on the copies that long branches get in the
 partition (section Long tree branches, below). Each copy is fed

@@ -30,6 +30,8 @@ switch $damage {
     set removed 0
     foreach inst [$block getInsts] {
       if {[regexp {^spare_([0-9]+)_} [$inst getName] - cluster] && $cluster > 0} {
+        # The flow marks spares dont_touch, which odb honours on edits too.
+        $inst setDoNotTouch false
         odb::dbInst_destroy $inst
         incr removed
       }

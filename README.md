@@ -25,7 +25,9 @@ Release 1.1 is not signed off. Its `make signoff`, in a fresh clone with
 passed at both levels, and every project check passed but the clock
 script's: at the typical corner it reads up to 236 ps at 12 pins of each
 partition's tree and 156 ps at the top's `hclk` root buffer input, over
-its 150 ps bar (`signoff/pending`, and below). Every database of that
+its 150 ps bar (`signoff/pending`, and below). Because of that failure
+the flat-timing test misses one of its 14 cases, a damaged `hclk` slew
+that the good inputs already show. Every database of that
 build is the one a clean run at commit 3d59098 gives
 (`runs/release_1_1.rst`).
 
@@ -186,7 +188,7 @@ parasitics of the last sign-off run of each level.
 | `make four-state` | no control output of the top (and each partition's `line_valid`) is X or Z after reset, with X on every input during reset (Icarus, RTL) | pass (RTL, Icarus; run in CI) |
 | `make scan-shift-LEVEL` | a pattern of twice the longest chain through every chain of the final netlist, in shift mode (Verilator) | pass at both levels (release 1.1) |
 | `make rule-reports-LEVEL` | no main-clock trunk wire below Metal4 beyond pin access, no block wire on a reserved Metal5 track, every listed master padded, TopMetal2 by the kit's TM2.bR | pass at both levels (release 1.1) |
-| `make flat-timing` | setup and hold over both levels' netlists with each copy's SPEF from sign-off, in func and shift at every corner (OpenSTA) | pass (release 1.1): setup +0.158 ns, hold +0.016 ns, boundary paths +1.594 and +0.213 ns |
+| `make flat-timing` | setup and hold over both levels' netlists with each copy's SPEF from sign-off, in func and shift at every corner (OpenSTA) | pass (release 1.1): setup +0.158 ns, hold +0.016 ns, boundary paths +1.594 and +0.213 ns; its test (`make flat-timing-test`) misses its `top_clock_slew` case, whose line the good inputs give too while `make clock-tree` fails |
 | `make clock-tree` | main-clock insertion delay and skew over all levels at every corner, and the slew at every clock pin and every pin of the tree at every corner and mode | **fails** (release 1.1): insertion 3.102 ns and skew 0.437 ns (slow) pass; tree pins at 236 ps (`clk`, 12 in each partition) and 156 ps (`hclk`) at the typical corner, over 150 ps |
 | `make utilisation` | the partition's routed standard-cell utilisation within one outline step of 53% | pass, 53.97% with the spares (release 1.1) |
 | `make cell-counts-LEVEL` | cells by unit and by origin (repairs, ties, clock tree, diodes, spares) at synthesis, placement and routing, and the spare area within 1% to 3% of the logic cell area | pass: partition 1.92%, top 2.96% (release 1.1) |
