@@ -12,7 +12,7 @@ below SRAM4, at (484.8, 306.2) um. That net crosses SRAM4 and runs up to
 450 um along the channel to reach the copies, so the long wire that the
 copies took off the branch now lies on their input net.
 
-We tried three changes to the clock-tree stage in scratch folders, each
+We tried four changes to the clock-tree stage in scratch folders, each
 from the release build's placed partition at 6 threads, and measured
 every clock input pin at the typical corner on global-route parasitics.
 On the release build's own clock-tree database this measure reads the
@@ -42,22 +42,31 @@ copies' inputs at 246 to 262 ps, about 10% above sign-off's figures.
      - 154 to 309 ps
      - 34 ps
      - 1.232 to 1.546 ns
+   * - as released, a repeater at the corner of the L in the driver's
+       channel ahead of each copy
+     - 60 to 238 ps (a register at 390 ps)
+     - 31 ps
+     - 1.215 to 1.568 ns
 
 The halfway points fall inside SRAM4. Detailed placement moved the
 halfway copies and repeaters into the channel below it (y = 381.8 um), so
 the long crossing stayed on whichever net came after them. A stronger
 driver takes only 13% off, because the wire's own resistance and
-capacitance dominate. The repair the next build needs is therefore a
-buffer on a legal site where the net leaves the driver's channel, below
-the crossing point, with the crossing and the run along the far channel
-on its output, and a second global route in the stage to check every
-tree pin against 150 ps before the tree is handed on. The same stage must
-keep the register spread, which the last row already widens by 90 ps.
+capacitance dominate. A repeater at the corner of the L in the driver's
+channel mended one branch (60 ps) but not the others, and disturbed a
+leaf net nearby (390 ps at ``u_store.f02[18]``). No fixed rule for the
+repeater's place met 150 ps at every pin. The next build must place it
+from the net's own global route, where the routed net leaves the driver's
+channel, and check every tree pin against 150 ps on a second global
+route inside the stage, while keeping the register spread, which the
+repeaters widened by 90 to 110 ps.
 
 At the top, the ``hclk`` root buffer ``clkbuf_0_hclk`` stands 963 um west
 of the ``hclk`` pin and is fed by the port's own net, so its input reads
-156 ps. A buffer beside the pin, as the fabric clock gates already have,
-is the planned fix.
+156 ps. In a trial of the top's clock-tree stage a ``sg13g2_buf_16``
+halfway along that net, in the north strip, took the root's input from
+158 to 39 ps on the same measure, and read 108 ps at its own input. That
+repeater is the planned fix.
 
 None of these changes is in release 1.1. The scripts of the trials are
 not kept; each is a few lines in the long-branch step of the clock-tree

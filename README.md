@@ -90,9 +90,10 @@ Open:
   partition), and the top's `hclk` root buffer input reads 156 ps; the bar
   is 150 ps. Design review case ad foresaw it. Sign-off's own clock-pin
   slew passes (112 ps and 149.8 ps), and flat insertion and skew pass.
-  Three trials of a repair, on global-route parasitics, found that the net
-  needs a buffer where it leaves the driver's channel, since the halfway
-  points fall inside an SRAM (`runs/clock_branch_slew.rst`). The next build
+  Four trials of a repair on global-route parasitics met the bar at no
+  fixed place for a repeater, since the branches cross an SRAM; a repeater
+  halfway along the top's `hclk` port net took the root's input from 158 to
+  39 ps (`runs/clock_branch_slew.rst`). The next build
   of both levels repairs these pins in the clock-tree stage.
 - Spare flops on `hclk`. Only the north strip's five clusters hold an
   `hclk` flop, and 212 of the top's 618 `hclk` registers (in the west
