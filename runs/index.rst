@@ -294,7 +294,7 @@ routing overflow where a trial was run. DRC is not run before routing.
      - 
      - 
    * - Clock-tree slew at the long-branch copies (four trials, and one at the top)
-     - thp_partition
+     - thp_partition, thp_top
      - clock tree (trials, global-route parasitics)
      - 
      - 
