@@ -630,25 +630,41 @@ whose slew at the slow corner exceeds 0.25 ns on those parasitics. On the
 routed partition of release 1.0 the three failing inputs read 0.26 to
 0.31 ns there, and the next one 0.24 ns (0.12 ns at the typical corner,
 routed). The far inputs of one net, in groups within 150 um of the group's
-nearest input, get a copy of the net's driver, fed from the driver's own
-input net and placed at the group's centre, so that the branch keeps its
-depth. A buffer in series halfway along the branch, the first form, added
-a stage after the tree builder's balance and made 250 registers of the
-partition's west half up to 0.3 ns late in the first build of release 1.1.
-The series buffer remains where the driver is not a buffer (a clock gate's
-copy fed from its clock input alone would leave its ``GATE`` and ``SCE``
-pins open), where the driver's input net already has eight loads, counted
-as each copy is added, or where that net is the clock port's. The clock
-branch report names the form that each branch took. The
-copies' input pins, like every pin of the tree, are held to 150 ps at the
-typical corner by the clock script on the final layout, and the register
-spread by its flat skew bar. In release 1.1 the spread passes (0.437 ns
-flat at the slow corner) but the copies' inputs do not: each copy stands
-among its far loads, so the long wire now runs on its input net, and the
-inputs read 224 to 236 ps. The stage must repair those pins after it
-places the copies, for example by a repeater on the input net ahead of
-each copy at the same depth on every branch, and check them on a second
-global route.
+nearest input, get a copy of their path through the tree, so that the branch
+keeps its depth:
+
+* The stage walks up from the net's driver through its ancestors and, for
+  each net above them, measures the way from that net's driver to the group's
+  centre on a 10 um grid that steps round the SRAMs, their halos and the hard
+  placement blockages.
+* The feed is the net whose driver lies nearest to the group on that grid,
+  taken over a nearer net only where it shortens the way by more than 50 um,
+  and only with fewer than eight loads.
+* Every cell from the feed down to the driver is copied. The copies stand in
+  order along the way, and the last, the driver's copy, stands at the group's
+  centre and takes the group's inputs.
+* A copy takes every input of its original on the same net except its clock
+  input, so a clock gate's copy gates with the original's enables. A driver
+  with more than one output is not copied.
+
+The tree builder had clustered the registers of the strip north of the gain
+SRAM with those south of it, so their branch left the tree south of the SRAM
+and came round its east end. Copied from the driver's input net alone, the
+first form of release 1.1, each copy stood among its far loads and its input
+lay on a 1.5 mm wire round the SRAM (224 to 236 ps at the typical corner on
+sign-off's parasitics). With the path copied from the level-1 net at the
+SRAM's east end, seven cells a branch, no copy's input reads over 60 ps on
+global-route parasitics at the typical corner. A buffer in series halfway
+along the branch, the form of release 1.0, added a stage after the tree
+builder's balance and made 250 registers of the partition's west half up to
+0.3 ns late. It remains only where no net above the driver can feed a
+copy, because each has eight loads, is the clock port's or lies behind a
+cell that cannot be copied. The stage then routes the tree globally a second
+time and stops if any tree input still exceeds 0.25 ns at the slow corner.
+The clock branch report gives, for each far input, its slew, the feed, the
+number of cells copied and the length of the way. Every pin of the tree is
+held to 150 ps at the typical corner by the clock script on the final
+layout, and the register spread by its flat skew bar.
 
 The top's registers lie in the west and east columns and the north strip,
 around the partitions. The stock tree builder, given the whole top, split

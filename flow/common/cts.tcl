@@ -206,31 +206,24 @@ global_connect
 # corner, against 150 ps for every pin of the tree. Placement estimates
 # missed them, so the tree is routed globally here, and the tree inputs
 # whose slew at the slow corner exceeds the level's limit are found.
-# Those of one net within 150 um of each other get a copy of the net's
-# driver, fed from the driver's own input net and placed among them, so
-# that their branch keeps its depth. A buffer in series halfway along the
-# branch, as in release 1.0, added a stage after the tree was balanced,
-# and in the first release 1.1 build it made 250 registers of the
-# partition's west half 0.3 ns late. A series buffer remains where the
-# driver is not a buffer (a clock gate's copy would leave its GATE and SCE
-# pins open), where the driver's input net has no room under the fanout
-# limit of 8, or where that net is the clock port's.
+# Those of one net within 150 um of each other form a group, which gets a
+# copy of its path through the tree: the driver and the ancestors below the
+# one that lies nearest to the group round the macros. The copies stand
+# along that way, the last among the group, so the branch keeps its depth
+# and no wire of it is long. Copied from its driver's input net alone, as
+# in the first release 1.1 build, a group in the strip north of the gain
+# SRAM took its clock on a 1.5 mm wire round the SRAM (224 to 236 ps).
+# A copy takes every input of its original on the same net, so that a clock
+# gate's copy gates with the original's enables. A series buffer remains
+# where no ancestor's net has room under the fanout limit of 8.
 source $flow_dir/common/clock_branches.tcl
-if {[info exists clock_branch_slew]} {
-  set ::clock_tree_built 1
-  detailed_placement
-  dict for {layer adjustment} $grt_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-  global_route -congestion_iterations 50
-  read_parasitics global_routing
-  set long_branches [dict create]
-  foreach net [$block getNets] {
+proc tree_input_slews {limit} {
+  set over {}
+  foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} {
       continue
     }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
+    if {[$net getFirstOutput] eq "NULL"} {
       continue
     }
     foreach iterm [$net getITerms] {
@@ -240,23 +233,41 @@ if {[info exists clock_branch_slew]} {
         continue
       }
       set slew [get_property [get_pins [$iterm getName]] slew_max_rise]
-      if {$slew ne "" && $slew > $clock_branch_slew} {
-        dict lappend long_branches [$net getName] [list $iterm $slew]
+      if {$slew ne "" && $slew > $limit} {
+        lappend over [list [$net getName] $iterm $slew]
       }
     }
+  }
+  return $over
+}
+
+proc route_tree_globally {} {
+  global grt_adjustments
+  detailed_placement
+  dict for {layer adjustment} $grt_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -congestion_iterations 50
+  read_parasitics global_routing
+}
+
+if {[info exists clock_branch_slew]} {
+  set ::clock_tree_built 1
+  route_tree_globally
+  set long_branches [dict create]
+  foreach input [tree_input_slews $clock_branch_slew] {
+    lassign $input net_name iterm slew
+    dict lappend long_branches $net_name [list $iterm $slew]
   }
 
   set branch_report [open $build/reports/clock_branches.txt w]
   set group_reach [um 150]
+  set grid_step [um 10]
+  set grid [branch_grid $grid_step]
   set index 0
   dict for {net_name inputs} $long_branches {
     set net [$block findNet $net_name]
     set driver [[$net getFirstOutput] getInst]
-    set copyable [branch_driver_copyable [$driver getMaster]]
-    set parent NULL
-    if {$copyable} {
-      set parent [[$driver findITerm A] getNet]
-    }
     lassign [$driver getLocation] driver_x driver_y
 
     # Far inputs in groups, nearest first.
@@ -290,41 +301,105 @@ if {[info exists clock_branch_slew]} {
       }
       set centre_x [expr {$sum_x / [llength $group]}]
       set centre_y [expr {$sum_y / [llength $group]}]
+      set distance [branch_grid_distances $grid [branch_grid_cell $grid $centre_x $centre_y]]
+
+      # The feed: the net above the driver, or above one of its ancestors,
+      # whose own driver is the nearest to the group round the macros. An
+      # ancestor is taken only where it shortens the way by over 50 um.
+      set feed NULL
+      set feed_path {}
+      set copies {}
+      set chain [list $driver]
+      set inst $driver
+      for {set level 0} {$level < 16} {incr level} {
+        set clock_input [branch_driver_clock_input $inst]
+        if {$clock_input eq "NULL"} {
+          break
+        }
+        set above [$clock_input getNet]
+        if {$above eq "NULL" || [llength [$above getBTerms]] > 0 || [$above getFirstOutput] eq "NULL"} {
+          break
+        }
+        set source [[$above getFirstOutput] getInst]
+        lassign [$source getLocation] source_x source_y
+        set steps [lindex $distance [branch_grid_cell $grid $source_x $source_y]]
+        if {[llength [$above getITerms]] - 1 < 8 && $steps >= 0 &&
+            ($feed eq "NULL" || $steps * $grid_step < ([llength $feed_path] - 1) * $grid_step - [um 50])} {
+          set feed $above
+          set feed_path [branch_grid_path $grid $distance [branch_grid_cell $grid $source_x $source_y]]
+          set copies $chain
+        }
+        set inst $source
+        set chain [linsert $chain 0 $inst]
+      }
+
       set name clock_branch_$index
-      if {$copyable && [llength [$parent getITerms]] - 1 < 8 && [llength [$parent getBTerms]] == 0} {
-        set kind "copy of [$driver getName]"
-        set buffer [odb::dbInst_create $block [$driver getMaster] $name]
-        set branch_net [odb::dbNet_create $block ${name}_net]
-        [$buffer findITerm A] connect $parent
-        set location [list $centre_x $centre_y]
+      if {$feed ne "NULL"} {
+        set count [llength $copies]
+        set kind "[expr {$count > 1 ? "copies of $count cells" : "copy"}] down from [$feed getName]"
+        set way [expr {[llength $feed_path] - 1}]
+        set upper $feed
+        for {set c 0} {$c < $count} {incr c} {
+          set original [lindex $copies $c]
+          set copy_name [expr {$c == $count - 1 ? $name : "${name}_$c"}]
+          set buffer [odb::dbInst_create $block [$original getMaster] $copy_name]
+          connect_copy_inputs $original $buffer
+          set copy_clock [$buffer findITerm [[[branch_driver_clock_input $original] getMTerm] getName]]
+          $copy_clock disconnect
+          $copy_clock connect $upper
+          set branch_net [odb::dbNet_create $block ${copy_name}_net]
+          $branch_net setSigType CLOCK
+          [driver_output $buffer] connect $branch_net
+          if {$c == $count - 1} {
+            set location [list $centre_x $centre_y]
+          } else {
+            set location [lindex $feed_path [expr {round(double($c + 1) * $way / $count)}]]
+          }
+          $buffer setLocation {*}$location
+          $buffer setPlacementStatus PLACED
+          set upper $branch_net
+        }
+        set way_length [ord::dbu_to_microns [expr {$way * $grid_step}]]
       } else {
         set kind "series buffer"
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
         set branch_net [odb::dbNet_create $block ${name}_net]
+        $branch_net setSigType CLOCK
         [$buffer findITerm A] connect $net
-        set location [list [expr {($driver_x + $centre_x) / 2}] [expr {($driver_y + $centre_y) / 2}]]
+        [$buffer findITerm X] connect $branch_net
+        $buffer setLocation [expr {($driver_x + $centre_x) / 2}] [expr {($driver_y + $centre_y) / 2}]
+        $buffer setPlacementStatus PLACED
+        set way_length 0
       }
-      $branch_net setSigType CLOCK
-      [$buffer findITerm X] connect $branch_net
       foreach input $group {
         [lindex $input 0] disconnect
         [lindex $input 0] connect $branch_net
       }
-      $buffer setLocation {*}$location
-      $buffer setPlacementStatus PLACED
       foreach input $group {
         lassign $input iterm slew
         lassign [$iterm getAvgXY] - x y
-        puts $branch_report [format "%-40s %.3f ns, %6.1f um from %s, %s %s" [$iterm getName] $slew \
-          [ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] [$driver getName] \
-          $kind $name]
+        puts $branch_report [format "%-40s %.3f ns, %6.1f um from %s, %s (%.0f um round the macros) %s" \
+          [$iterm getName] $slew [ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] \
+          [$driver getName] $kind $way_length $name]
       }
       incr index
     }
   }
-  close $branch_report
   global_connect
-  utl::info FLW 71 "$index long tree branches given a driver of their own"
+  utl::info FLW 71 "$index long tree branches given a path of their own"
+
+  # A second global route must find every tree input within the limit.
+  route_tree_globally
+  set over [tree_input_slews $clock_branch_slew]
+  foreach input $over {
+    lassign $input net_name iterm slew
+    puts $branch_report [format "after: %-33s %.3f ns on %s" [$iterm getName] $slew $net_name]
+  }
+  puts $branch_report "after: [llength $over] tree inputs over [format %.3f $clock_branch_slew] ns"
+  close $branch_report
+  if {[llength $over] > 0} {
+    utl::error FLW 72 "[llength $over] clock tree inputs over $clock_branch_slew ns after the long-branch copies"
+  }
 }
 
 # TIMING AFTER THE TREE
