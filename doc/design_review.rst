@@ -409,13 +409,14 @@ clock gate, both changed before the release build of release 1.1.
        read the 0.26 to 0.31 ns that the far inputs read, and the flow does
        not route the tree again to check it.
      - serious
-     - Open. The copies' inputs are tree pins, held to 150 ps at the
-       typical corner by the clock script on sign-off's parasitics, and on
-       release 1.1's release build it fails there: the inputs of the three
-       copies read 224 to 236 ps in every partition. A second global route
-       and a repair of those pins inside the clock-tree stage is not yet
-       written.
-     - ``make clock-tree`` (fails), record Release 1.1
+     - Fixed. On release 1.1's first release build the clock script failed
+       there: the inputs of the three copies read 224 to 236 ps in every
+       partition. The stage now copies the branch's whole path from the
+       ancestor nearest the group round the SRAMs, places the copies along
+       that way, routes the tree globally a second time and stops if any
+       tree input exceeds 0.25 ns at the slow corner.
+     - ``make clock-tree``, clock branch report, record Clock-tree slew at
+       the long-branch copies
    * - ae
      - The copy keeps the branch's depth but not its latency: the long leg
        leaves the driver's net and joins its input net, so near and far
@@ -429,10 +430,10 @@ clock gate, both changed before the release build of release 1.1.
        that made 250 registers 0.3 ns late, and it applies to the root's net,
        which is fed from the port.
      - serious
-     - Held for this build: every long branch got a copy (clock branch
-       report of the release 1.1 build). A fallback that copies the full
-       input net's driver first is not yet written; the flat skew bar stops
-       a build in which the fallback breaks the skew.
+     - Held: the fallback now applies only where no net above the driver
+       can feed a copy, and the clock branch report names each branch's
+       form. No branch took it in release 1.1. The flat skew bar stops a
+       build in which the fallback breaks the skew.
      - clock branch report, ``make clock-tree``
    * - ag
      - The fanout test could be made per net before any copy is added, so
@@ -558,16 +559,15 @@ clock gate, both changed before the release build of release 1.1.
        buffer, the form that made 250 registers 0.3 ns late, although a
        copy with the original's enables would serve.
      - serious
-     - Open. A copy that takes every input of its original on the same
-       net was written and tested on a small block, and left the
-       partition's clock-tree database byte-identical, but the top's
-       changed: the detailed placer at the end of the stage mirrored one
-       cell more (11,108 against 11,107), although the top never reaches
-       the changed code. The release keeps the refusal, so that its
-       databases are the ones that its commit gives; the copy comes with
-       the next build of both levels. No driver of a long branch was a
-       gate in release 1.1.
-     - clock branch report
+     - Fixed. A copy takes every input of its original on the same net
+       except its clock input, which is fed from the copy above it. The
+       rule went in with the second release build of both levels, since
+       any edit of the stage changed the top's database (its detailed
+       placer mirrored 11,108 cells against 11,107 in a scratch rerun).
+       ``make clock-branch-test`` checks the copy of a buffer and of a
+       clock gate on a small block, and fails on the first release 1.1
+       rule.
+     - clock branch report, ``make clock-branch-test``
    * - au
      - The clock slew of the tree is held only at the typical corner at
        150 ps.

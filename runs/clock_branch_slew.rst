@@ -68,6 +68,51 @@ halfway along that net, in the north strip, took the root's input from
 158 to 39 ps on the same measure, and read 108 ps at its own input. That
 repeater is the planned fix.
 
-None of these changes is in release 1.1. The scripts of the trials are
-not kept; each is a few lines in the long-branch step of the clock-tree
-stage.
+None of these trials went into the flow. Their scripts are not kept; each
+is a few lines in the long-branch step of the clock-tree stage.
+
+Fix: the branch's path copied round the SRAM
+--------------------------------------------
+
+The tree itself explains the wire. The far group's driver,
+``clkbuf_5_10_0_clk_regs`` at (450.7, 340.2) um, sits at the end of a chain
+that leaves the level-1 buffer ``clkbuf_1_0_0_clk_regs`` at the gain SRAM's
+east end, (814.6, 506.5) um, and wanders 600 um south-west through six
+buffers. The loads lie in the strip north of the gain SRAM, so their wire
+came back round the SRAM's east end: the global route of the copies' input
+net ran 1.5 mm, from y = 340 um along x = 817 um up to y = 730 um and west
+to x = 37 um.
+
+The stage now copies the whole path from the ancestor nearest the group,
+measured on a 10 um grid that steps round the SRAMs, their halos and the
+hard blockages, and places the copies along that way, as the plan's section
+"Clocks, gating and scan" states. For each of the three groups in the strip the feed is
+``clknet_1_0_0_clk_regs``, seven cells are copied, and the way is 670 to
+1,130 um. The stage's second global route found no tree input over 0.25 ns
+at the slow corner. Scratch clock-tree stage on the release build's placed
+partition, 6 threads, typical corner on global-route parasitics:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.1 first build
+     - path copied
+   * - copies' inputs
+     - 246 to 262 ps
+     - 22 to 59 ps
+   * - worst load of a copy
+     - 35 ps
+     - 38 ps
+   * - register arrivals
+     - 1.217 to 1.456 ns
+     - 1.253 to 1.447 ns
+   * - stage slack, setup slow / hold slow / hold fast
+     - +0.299 / +0.054 / +0.047 ns
+     - +0.299 / +0.066 / +0.045 ns
+
+Two pins still read over 150 ps on this measure, ``clkbuf_0_clk/A`` at
+224 ps and ``delaybuf_26_clk/A`` at 181 ps. Both are on the clock port's
+net, which the partition's SDC drives with ``sg13g2_buf_4``; at the top the
+port is driven by the top's tree, and the clock script reads them flat.
