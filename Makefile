@@ -131,7 +131,7 @@ spare-distance-%: finish-%
 	set -o pipefail; CHECK_LEVEL=$* openroad -threads 1 -no_init -no_splash -exit scripts/spare_distance.tcl \
 	  | tee build/$*/reports/spare_distance.txt
 
-spare-distance-test: finish-thp_partition
+spare-distance-test: finish-thp_partition finish-thp_top
 	tests/spare_distance_bad_inputs.sh
 
 # Average current in the supply straps, their vias and the main clock's

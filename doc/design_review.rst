@@ -350,7 +350,8 @@ clock gate, both changed before the release build of release 1.1.
        pin to an ``hclk`` leaf in metal, the unbalanced clock wire that the
        plan rejects for ``clk``.
      - minor
-     - One flop of each north-strip cluster is on ``hclk`` from the start.
+     - The second flop of every cluster within 250 um of an ``hclk``
+       register is on ``hclk`` from the start (case ar).
      - top spare cluster report, ``make spare-distance-thp_top``
    * - w
      - One free site between two padded neighbours lets their paddings
@@ -535,17 +536,19 @@ clock gate, both changed before the release build of release 1.1.
        clusters hold an ``hclk`` flop, and ``hclk`` registers in the west
        column's north end and the strip's corners lie far from any.
      - medium
-     - Open. On the placed top of the release build 212 of the
-       618 ``hclk`` registers (``u_ahb_registers``, in the west column from
-       y = 3,529 um up and in the strip's corners) and the two of
-       ``u_main_reset_flag`` lie over 250 um from a cluster with an
-       ``hclk`` flop, the farthest 952 um. An ECO there moves a ``clk``
-       spare flop's clock pin to an ``hclk`` leaf net in metal, unbalanced,
-       and its sign-off times the result. The next build gives each
-       cluster within 250 um of an ``hclk`` register one ``hclk`` flop, and
-       the check measures each clock's registers against the clusters on
-       that clock.
-     - none yet
+     - Fixed. On the first release build's top 215 of the 630 ``hclk``
+       sequential cells (``u_ahb_registers`` in the west column from
+       y = 3,529 um up and in the strip's corners, and
+       ``u_main_reset_flag``) lay over 250 um from a cluster with an
+       ``hclk`` flop, the farthest 959.2 um. The place stage now gives the
+       second flop of every cluster within 250 um of an ``hclk`` register
+       to ``hclk`` (10 of 30 clusters, same cells and area), and the check
+       measures each clock's registers against the clusters with a flop on
+       that clock, tracing both through the tree to the port. On a scratch
+       placement of the top from the release build's grid the farthest
+       ``hclk`` register lay 225.3 um from such a cluster.
+     - ``make spare-distance-thp_top`` (per clock), ``make
+       spare-distance-test`` (case ``hclk_flops_on_clk``)
    * - as
      - On an ECO release a used spare has a loaded output or an input off
        its tie, and the distance check would fail it.

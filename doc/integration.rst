@@ -275,15 +275,11 @@ Every instance is named ``spare_N_ROLE`` (``spare_7_buf4``,
 ``spare_7_flop_0``), in the netlist, the DEF and the GDS, and every tie net
 ``spare_N_low_K``. A partition's spares appear under the partition's
 instance name at the top (``u_partition2/spare_7_buf4`` in the flat view).
-The spare flops are clocked by ``clk``, except one flop of each north-strip
-cluster, which is on ``hclk``; they are held in reset and are on no scan
-chain. The spare clock gate's clock pin is tied low. Every register of each
-level must lie within 250 um of a cluster (``make spare-distance-LEVEL``).
-In release 1.1 the farthest register lies 187.7 um from a cluster in the
-partition and 241.5 um at the top. The spare flops of the north strip are
-the only ones on ``hclk``, and some ``hclk`` registers at the west column's
-north end lie over 250 um from them; a fix there moves a ``clk`` spare
-flop's clock pin to an ``hclk`` leaf net in metal.
+The spare flops are clocked by ``clk``, except the second flop of each
+cluster within 250 um of an ``hclk`` register, which is on ``hclk`` (10 of
+the top's 30 clusters). They are held in reset and are on no scan chain. The spare clock gate's clock pin is tied low. Every register of each
+level must lie within 250 um of a cluster with a spare flop on the
+register's own clock (``make spare-distance-LEVEL``).
 
 A metal-only fix is a patch file for the ECO stage (``make metal-eco``,
 plan section Spare cells and metal-only ECOs), built on the released

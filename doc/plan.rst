@@ -1068,8 +1068,13 @@ balances them with the other registers, and an ECO that uses one needs no
 new clock wire, which in metal alone would come straight from a leaf buffer
 and arrive early or late against the balanced latency with no cell to
 correct it. A flop held in reset on the tree costs only its clock pin's
-switching. Every flop is on ``clk`` except one of each cluster in the top's
-north strip, which holds the fabric-clock logic and is on ``hclk``. The
+switching. Both flops of a cluster are on ``clk``, except where a register
+of another clock lies within 250 um of the cluster's centre: the cluster's
+second flop then takes that clock. The flow chooses the clocks once the
+registers are placed, tracing each register's clock pin through buffers and
+clock gates to its port. At the top 10 of the 30 clusters hold an ``hclk``
+flop, the five of the north strip and five at the west column's north end.
+The
 spare clock gate's clock pin is tied instead, because an idle gate on the
 tree would leave an empty gated branch for the builder. A gate that an ECO
 uses joins a leaf net and clocks registers that the ECO rewires anyway, and

@@ -13,7 +13,7 @@ set reach 250.0
 set failures 0
 set shown 5
 
-# The cluster's mix and roles, as the flow builds it.
+# The cluster's mix and roles, as the flow builds it, and the clock trace.
 source $project/flow/common/spares.tcl
 
 proc fail {item text} {
@@ -80,6 +80,8 @@ if {[catch {
   set loaded {}
   set used {}
   set centres {}
+  set cluster_clocks [dict create]
+  set untraced {}
   set spare_count 0
   dict for {index members} $clusters {
     set roles [dict create]
@@ -144,6 +146,14 @@ if {[catch {
         set box [$inst getBBox]
         lappend xs [$box xMin] [$box xMax]
         lappend ys [$box yMin] [$box yMax]
+        if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+          set port [clock_root_port [$inst findITerm CLK]]
+          if {$port eq ""} {
+            lappend untraced [$inst getName]
+          } else {
+            dict lappend cluster_clocks $index $port
+          }
+        }
       }
       lappend centres [list $index \
         [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}] \
@@ -192,11 +202,70 @@ if {[catch {
     fail distance "registers beyond $reach um of a cluster: [first_of $far]"
   }
 
+  # DISTANCE BY CLOCK
+  # Each register against the clusters with a spare flop on its own clock,
+  # both traced through the clock tree to their port.
+  set by_clock [dict create]
+  foreach inst $registers {
+    set pin [$inst findITerm CLK]
+    set port [expr {$pin eq "NULL" ? "" : [clock_root_port $pin]}]
+    if {$port eq ""} {
+      lappend untraced [$inst getName]
+    } else {
+      dict lappend by_clock $port $inst
+    }
+  }
+  if {[llength $untraced] > 0} {
+    fail clock "registers or spare flops whose clock reaches no port: [first_of $untraced]"
+  }
+  foreach clock [lsort [dict keys $by_clock]] {
+    set targets {}
+    foreach cluster $centres {
+      set index [lindex $cluster 0]
+      if {[dict exists $cluster_clocks $index] && $clock in [dict get $cluster_clocks $index]} {
+        lappend targets $cluster
+      }
+    }
+    set clock_registers [dict get $by_clock $clock]
+    value "registers on $clock" [llength $clock_registers]
+    value "clusters with a flop on $clock" [llength $targets]
+    if {[llength $targets] == 0} {
+      fail "distance on $clock" "no cluster holds a spare flop on $clock"
+      continue
+    }
+    set worst -1
+    set far {}
+    foreach inst $clock_registers {
+      lassign [centre $inst] x y
+      set nearest ""
+      foreach cluster $targets {
+        lassign $cluster index cx cy
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$nearest eq "" || $distance < $nearest} {
+          set nearest $distance
+          set nearest_cluster $index
+        }
+      }
+      set nearest [expr {$nearest / double([$block getDbUnitsPerMicron])}]
+      if {$nearest > $worst} {
+        set worst $nearest
+        set worst_register "[$inst getName] to spare_$nearest_cluster"
+      }
+      if {$nearest > $reach} {
+        lappend far [format "%s %.1f um" [$inst getName] $nearest]
+      }
+    }
+    value "farthest register on $clock" [format "%.1f um, %s" $worst $worst_register]
+    if {[llength $far] > 0} {
+      fail "distance on $clock" "registers beyond $reach um of a cluster with a flop on $clock: [first_of $far]"
+    }
+  }
+
 } message]} {
   fail session "stopped: [lindex [split $message \n] 0]"
 }
 
 if {$failures == 0} {
-  puts [format "PASS spare distance: every register within %.0f um of a cluster, every spare tied and unloaded" $reach]
+  puts [format "PASS spare distance: every register within %.0f um of a cluster with a flop on its clock, every spare tied and unloaded" $reach]
 }
 exit [expr {$failures > 0}]

@@ -84,6 +84,11 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# SPARE FLOP CLOCKS
+# Chosen once the registers have their places: a cluster near a register of
+# another clock gives its last flop to that clock.
+write_spare_clusters [assign_spare_clocks {clk clk}] $build/reports/spare_clusters.txt
+
 # SUPPLY PINS
 # Port, repair and scan buffers came after the grid.
 global_connect

@@ -111,10 +111,10 @@ proc row_at {spans y x0 x1} {
 # spare_regions) is cut into the fewest equal cells no larger than the
 # pitch (or the region's own in spare_region_pitch), and each cell's centre takes the nearest legal place inside the
 # cell, on the site grid of its rows.
-# Flops take their clocks from the ports in clock_ports, one a flop, or
-# from the level's spare_region_clocks for their region.
+# Flops take their clocks from the ports in clock_ports, one a flop, until
+# assign_spare_clocks runs on the placed design.
 proc place_spare_clusters {pitch halo capture_depth clock_ports report_file} {
-  global spare_rows
+  global spare_rows spare_report_lines
   set block [ord::get_db_block]
   set db [ord::get_db]
   set core [$block getCoreArea]
@@ -143,6 +143,7 @@ proc place_spare_clusters {pitch halo capture_depth clock_ports report_file} {
   set obstacles [spare_obstacles [um $halo] [um $capture_depth]]
   set spans [row_spans]
   set report [open $report_file w]
+  set spare_report_lines {}
   set placed {}
   set index 0
   foreach {region rx0 ry0 rx1 ry1} [spare_regions] {
@@ -197,15 +198,13 @@ proc place_spare_clusters {pitch halo capture_depth clock_ports report_file} {
           continue
         }
         lappend placed $best
-        set ports $clock_ports
-        if {[info exists ::spare_region_clocks] && [dict exists $::spare_region_clocks $region]} {
-          set ports [dict get $::spare_region_clocks $region]
-        }
-        set clock_nets [lmap port $ports {[$block findBTerm $port] getNet}]
+        set clock_nets [lmap port $clock_ports {[$block findBTerm $port] getNet}]
         create_spare_cluster $index $best $spans $clock_nets
-        puts $report [format "spare_%-4d %-14s %9.2f %9.2f  %6.1f um from (%.1f, %.1f)" $index $region \
+        set entry [format "spare_%-4d %-14s %9.2f %9.2f  %6.1f um from (%.1f, %.1f)" $index $region \
           [ord::dbu_to_microns [lindex $best 0]] [ord::dbu_to_microns [lindex $best 1]] \
           [ord::dbu_to_microns $best_distance] [ord::dbu_to_microns $grid_x] [ord::dbu_to_microns $grid_y]]
+        puts $report $entry
+        lappend spare_report_lines $entry
         incr index
       }
     }
@@ -290,4 +289,156 @@ proc create_spare_cluster {index box spans clock_nets} {
       $inst setDoNotTouch 1
     }
   }
+}
+
+# CLOCKS
+# Follows a clock pin back through single-input cells and clock gates to the
+# input port that drives it, or returns an empty string.
+proc clock_root_port {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[[$driver getMTerm] getName] eq "GCLK"} {
+      set net [[$inst findITerm CLK] getNet]
+      continue
+    }
+    set inputs {}
+    foreach other [$inst getITerms] {
+      set mterm [$other getMTerm]
+      if {[$mterm getSigType] ni {POWER GROUND} && [$mterm getIoType] eq "INPUT"} {
+        lappend inputs $other
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return ""
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return ""
+}
+
+# Centre of each cluster's cells, and its flops by role, from the database.
+proc spare_clusters {} {
+  global spare_prefix
+  set clusters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "^${spare_prefix}(\\d+)_(.+)\$" [$inst getName] - index role]} {
+      dict lappend clusters $index [list $role $inst]
+    }
+  }
+  set result [dict create]
+  dict for {index members} $clusters {
+    set xs {}
+    set ys {}
+    set flops {}
+    foreach member [lsort -index 0 $members] {
+      lassign $member role inst
+      set box [$inst getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+      if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+        lappend flops $inst
+      }
+    }
+    dict set result $index [list \
+      [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}] \
+      [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}] $flops]
+  }
+  return $result
+}
+
+# A cluster within spare_reach (Manhattan, centre to centre) of a register
+# on another of the level's clocks, which are the scan chains' clock ports,
+# puts its last flop on that clock. The cell set stays as placed.
+set spare_reach 250.0
+
+proc assign_spare_clocks {clock_ports} {
+  global scan_chains spare_reach spare_prefix
+  set block [ord::get_db_block]
+  set reach [expr {$spare_reach * [$block getDbUnitsPerMicron]}]
+  set others {}
+  foreach chain $scan_chains {
+    set clock [lindex $chain 0]
+    if {$clock ni $clock_ports && $clock ni $others} {
+      lappend others $clock
+    }
+  }
+
+  # REGISTERS BY CLOCK
+  set registers [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [string match ${spare_prefix}* [$inst getName]]} {
+      continue
+    }
+    set pin [$inst findITerm CLK]
+    set port [expr {$pin eq "NULL" ? "" : [clock_root_port $pin]}]
+    if {$port eq "" || ![$inst isPlaced]} {
+      utl::error FLW 93 "register [$inst getName] is unplaced or its clock reaches no port"
+    }
+    if {$port in $others} {
+      set box [$inst getBBox]
+      dict lappend registers $port [list [expr {([$box xMin] + [$box xMax]) / 2.0}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+    }
+  }
+
+  # FLOPS BY CLUSTER
+  set assigned [dict create]
+  dict for {index cluster} [spare_clusters] {
+    lassign $cluster cx cy flops
+    set ports $clock_ports
+    set slot [expr {[llength $flops] - 1}]
+    foreach clock $others {
+      if {$slot < 1 || ![dict exists $registers $clock]} {
+        continue
+      }
+      foreach centre [dict get $registers $clock] {
+        lassign $centre x y
+        if {abs($x - $cx) + abs($y - $cy) <= $reach} {
+          lset ports $slot $clock
+          incr slot -1
+          break
+        }
+      }
+    }
+    foreach flop $flops port $ports {
+      set pin [$flop findITerm CLK]
+      set net [[$block findBTerm $port] getNet]
+      if {[$pin getNet] ne $net} {
+        $pin disconnect
+        $pin connect $net
+      }
+    }
+    dict set assigned $index $ports
+  }
+  foreach clock $others {
+    set count 0
+    dict for {index ports} $assigned {
+      if {$clock in $ports} {
+        incr count
+      }
+    }
+    utl::info FLW 94 "$count spare clusters hold a flop on $clock"
+  }
+  return $assigned
+}
+
+proc write_spare_clusters {assigned report_file} {
+  global spare_report_lines
+  set report [open $report_file w]
+  foreach line $spare_report_lines {
+    set index [string range [lindex $line 0] [string length spare_] end]
+    puts $report "$line  clocks [join [dict get $assigned $index] { }]"
+  }
+  close $report
 }

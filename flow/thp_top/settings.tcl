@@ -69,9 +69,6 @@ set spare_pitch 350.0
 set spare_region_pitch {west_column 360.0 east_column 340.0 north_strip 350.0}
 set spare_halo 0.0
 set spare_capture_depth 0.0
-# The north strip holds the fabric-clock logic, so one flop of each
-# cluster there is on hclk.
-set spare_region_clocks {north_strip {clk hclk}}
 
 proc spare_regions {} {
   global partition_master
