@@ -276,7 +276,7 @@ proc insert_clock_delay {inst pin_name cells prefix} {
 }
 
 proc build_clock_tree {} {
-  global build partition_master trunk_master clock_step_master
+  global build partition_master trunk_master trunk_step clock_step_master
   set block [ord::get_db_block]
   set port_net [clock_port_net clk]
 
@@ -502,6 +502,113 @@ proc build_clock_tree {} {
   foreach {gate driver} $fabric_gate_drivers {
     $driver setLocation {*}[$gate getLocation]
   }
+
+  # FABRIC PORT REPEATER
+  # The tree builder puts the root of the gates' hclk tree at the centre of
+  # its sinks, about 960 um west of the hclk pin, and the port's own net to
+  # it left 156 ps of slew at the root's input at the typical corner. A
+  # buffer halfway along that wire, in the north strip, now drives every
+  # load of the port net beyond one trunk step. The stage delays those
+  # branches of the hclk tree only, and the AHB port budgets follow it
+  # because they count from the registers' mean hclk arrival.
+  set fabric_net [clock_port_net hclk]
+  set pin_box [[lindex [$fabric_net getBTerms] 0] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set far_loads {}
+  foreach iterm [$fabric_net getITerms] {
+    lassign [location $iterm] x y
+    if {abs($x - $pin_x) + abs($y - $pin_y) > [um $trunk_step]} {
+      lappend far_loads [list $iterm $x $y]
+    }
+  }
+  if {[llength $far_loads] > 0} {
+    lassign [centre $far_loads] load_x load_y
+    set repeater_x [expr {($pin_x + $load_x) / 2}]
+    set repeater_y [expr {max(($pin_y + $load_y) / 2, $north_edge + [um 20])}]
+    set repeater_row ""
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {$repeater_x >= [$box xMin] && $repeater_x < [$box xMax] &&
+          $repeater_y >= [$box yMin] && $repeater_y < [$box yMax]} {
+        set repeater_row $row
+        break
+      }
+    }
+    if {$repeater_row eq "" || [region $repeater_x $repeater_y] ne "north"} {
+      utl::error FLW 63 "no row of the north strip at the hclk port repeater's place"
+    }
+    set box [$repeater_row getBBox]
+    set site_width [[$repeater_row getSite] getWidth]
+    set repeater_x [expr {[$box xMin] + ($repeater_x - [$box xMin]) / $site_width * $site_width}]
+    set repeater_net [new_clock_net hclk_port_repeater]
+    foreach load $far_loads {
+      [lindex $load 0] disconnect
+      [lindex $load 0] connect $repeater_net
+    }
+    set repeater [new_clock_buffer $trunk_master hclk_port_repeater $fabric_net $repeater_net $repeater_x [$box yMin]]
+    $repeater setOrient [$repeater_row getOrient]
+    utl::info FLW 75 [format "hclk port repeater at (%.1f, %.1f) um for %d loads" \
+      [ord::dbu_to_microns $repeater_x] [ord::dbu_to_microns [$box yMin]] [llength $far_loads]]
+  }
+
+  # FAR LEAF DRIVERS
+  # The tree builder left leaf buffers of the fabric tree in the north strip
+  # and their registers 600 um south in the west column, and those clock
+  # pins read up to 150 ps of slew at the typical corner in release 1.1.
+  # A leaf buffer more than 200 um from its registers' centre moves halfway
+  # there along the way round the partitions, with its dummy loads, so that
+  # the wire is shared between its input net and its own.
+  source $::flow_dir/common/clock_branches.tcl
+  set grid [branch_grid [um 10]]
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set output [$net getFirstOutput]
+    if {$output eq "NULL" || ![string match sg13g2_buf_* [[[$output getInst] getMaster] getName]]} {
+      continue
+    }
+    set driver [$output getInst]
+    set sinks {}
+    set dummies {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match clkload* [$inst getName]]} {
+        lappend dummies $inst
+      } elseif {[[$inst getMaster] isSequential]} {
+        lappend sinks [list $iterm {*}[location $iterm]]
+      } else {
+        set sinks {}
+        break
+      }
+    }
+    if {[llength $sinks] == 0} {
+      continue
+    }
+    lassign [centre $sinks] centre_x centre_y
+    lassign [$driver getLocation] driver_x driver_y
+    if {abs($driver_x - $centre_x) + abs($driver_y - $centre_y) <= [um 200]} {
+      continue
+    }
+    set distance [branch_grid_distances $grid [branch_grid_cell $grid $centre_x $centre_y]]
+    set start [branch_grid_cell $grid $driver_x $driver_y]
+    if {[lindex $distance $start] < 0} {
+      continue
+    }
+    set way [branch_grid_path $grid $distance $start]
+    lassign [lindex $way [expr {[llength $way] / 2}]] x y
+    foreach inst [concat [list $driver] $dummies] {
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
+    incr moved
+  }
+  utl::info FLW 76 "$moved far leaf buffers moved towards their registers"
 
   # BALANCE
   # Every group is brought to the latest middle latency at the slow corner,
