@@ -590,3 +590,20 @@ clock gate, both changed before the release build of release 1.1.
        the patched layout; a patch that fails them needs the cluster's
        ``sg13g2_buf_4`` after the gate (case ao) or a nearer cluster.
      - ECO sign-off, ``make clock-tree``
+   * - aw
+     - The ``hclk`` spare flops of case ar put fabric-clock sinks in the
+       west and east columns, far from the north strip that holds most
+       ``hclk`` registers, and the tree builder clusters sparse sinks
+       without regard to the partitions between them.
+     - serious
+     - Fixed in the stage. On the top placed with the new clocks the tree
+       builder left ``hclk`` leaf buffers up to 800 um from their
+       registers, and their clock pins read 175 to 315 ps at the typical
+       corner on global-route parasitics (``spare_23_flop_1`` the worst).
+       The top's clock-tree stage now moves a leaf buffer that stands over
+       200 um from its registers' centre halfway there along the way round
+       the partitions (29 buffers), after which the worst ``hclk`` pin
+       read 164 ps on the same measure. Sign-off's clock-pin slew and the
+       clock script judge the routed result.
+     - sign-off clock slew, ``make clock-tree``, record Release 1.1,
+       second release build

@@ -697,6 +697,15 @@ main clock is therefore built by its own script, from objects found by query:
   beside its gate afterwards. Without the buffer, a staging-word gate of the
   second release 1.1 build drove 0.156 pF of wire by itself and clocked its
   registers 1 ns after the ungated ``hclk`` registers;
+* where the ``hclk`` port net has loads more than one trunk step (400 um)
+  from the pin, they move to a ``sg13g2_buf_16`` halfway towards them in the
+  north strip. On release 1.1's first placement the tree's root stood
+  960 um from the pin and its input read 156 ps at the typical corner;
+* a leaf buffer that the tree builder left more than 200 um from the centre
+  of its registers moves halfway there along the way round the partitions,
+  with its dummy loads. The tree builder clusters the sparse ``hclk`` sinks of
+  the north strip and both columns without regard to the partitions, and
+  left leaf buffers of the fabric tree up to 800 um from their registers;
 * delay cells (``sg13g2_buf_2``, about 0.12 ns each at the slow corner) go
   ahead of each tap and each partition's pin buffer, until the middle latency
   of every group at the slow corner equals the latest group's, to within
