@@ -410,9 +410,10 @@ clock gate, both changed before the release build of release 1.1.
        read the 0.26 to 0.31 ns that the far inputs read, and the flow does
        not route the tree again to check it.
      - serious
-     - Fixed. On release 1.1's first release build the clock script failed
-       there: the inputs of the three copies read 224 to 236 ps in every
-       partition. The stage now copies the branch's whole path from the
+     - Fixed in the partition. On release 1.1's first release build the
+       clock script failed there: the inputs of the three copies read 224
+       to 236 ps in every partition. In the second release build they read
+       at most 54.8 ps at the typical corner on the flow's SPEF. The stage now copies the branch's whole path from the
        ancestor nearest the group round the SRAMs, places the copies along
        that way, routes the tree globally a second time and stops if any
        tree input exceeds 0.25 ns at the slow corner.
@@ -536,7 +537,7 @@ clock gate, both changed before the release build of release 1.1.
        clusters hold an ``hclk`` flop, and ``hclk`` registers in the west
        column's north end and the strip's corners lie far from any.
      - medium
-     - Fixed. On the first release build's top 215 of the 630 ``hclk``
+     - Fixed in the flow. On the first release build's top 215 of the 630 ``hclk``
        sequential cells (``u_ahb_registers`` in the west column from
        y = 3,529 um up and in the strip's corners, and
        ``u_main_reset_flag``) lay over 250 um from a cluster with an
@@ -546,7 +547,8 @@ clock gate, both changed before the release build of release 1.1.
        measures each clock's registers against the clusters with a flop on
        that clock, tracing both through the tree to the port. On a scratch
        placement of the top from the release build's grid the farthest
-       ``hclk`` register lay 225.3 um from such a cluster.
+       ``hclk`` register lay 225.3 um from such a cluster. The routed top of
+       the second release build is not finished.
      - ``make spare-distance-thp_top`` (per clock), ``make
        spare-distance-test`` (case ``hclk_flops_on_clk``)
    * - as
@@ -596,7 +598,7 @@ clock gate, both changed before the release build of release 1.1.
        ``hclk`` registers, and the tree builder clusters sparse sinks
        without regard to the partitions between them.
      - serious
-     - Fixed in the stage. On the top placed with the new clocks the tree
+     - Written, not yet routed. On the top placed with the new clocks the tree
        builder left ``hclk`` leaf buffers up to 800 um from their
        registers, and their clock pins read 175 to 315 ps at the typical
        corner on global-route parasitics (``spare_23_flop_1`` the worst).
@@ -604,6 +606,7 @@ clock gate, both changed before the release build of release 1.1.
        200 um from its registers' centre halfway there along the way round
        the partitions (29 buffers), after which the worst ``hclk`` pin
        read 164 ps on the same measure. Sign-off's clock-pin slew and the
-       clock script judge the routed result.
+       clock script judge the routed result, once the second release
+       build's top is routed.
      - sign-off clock slew, ``make clock-tree``, record Release 1.1,
        second release build

@@ -116,3 +116,10 @@ Two pins still read over 150 ps on this measure, ``clkbuf_0_clk/A`` at
 224 ps and ``delaybuf_26_clk/A`` at 181 ps. Both are on the clock port's
 net, which the partition's SDC drives with ``sg13g2_buf_4``; at the top the
 port is driven by the top's tree, and the clock script reads them flat.
+
+Routed, the partition of release 1.1's second release build (record
+Release 1.1, second release build) reads at most 104.8 ps at any tree pin
+at the typical corner on the flow's SPEF, a register's clock pin, and the
+copies' inputs at most 54.8 ps; the same session on the first release
+build's partition gives 235.9 ps at ``clock_branch_1/A``, the clock script's
+figure. The flat clock script waits for that build's top.

@@ -302,6 +302,42 @@ routing overflow where a trial was run. DRC is not run before routing.
      - 
      - not run
      - 
+   * - Release 1.1, second release build: development partition (6 threads)
+     - thp_partition
+     - views (sign-off without GDS)
+     - +0.099
+     - 0
+     - +0.034
+     - 0
+     - not run
+     - 383,404
+   * - Release 1.1, second release build
+     - thp_partition
+     - sign-off, SIGNOFF PASS
+     - +0.099
+     - 0
+     - +0.034
+     - 0
+     - 0
+     - 383,404
+   * - Release 1.1, second release build, top at 0b6cd00 (stopped: fabric tree up to 315 ps)
+     - thp_top
+     - detailed route (stopped)
+     - +0.041 (global route)
+     - 0
+     - +0.035
+     - 0
+     - 
+     - 
+   * - Release 1.1, second release build, top at b72b752
+     - thp_top
+     - detailed route (not finished)
+     - -0.126 (global route)
+     - -0.126
+     - +0.053
+     - 0
+     - 
+     - 
 
 The release build of release 1.1, as routed: the partition, and the top
 with its four partitions (record Release 1.1).

@@ -29,7 +29,27 @@ its 150 ps bar (`signoff/pending`, and below). Because of that failure
 the flat-timing test misses one of its 14 cases, a damaged `hclk` slew
 that the good inputs already show. Every database of that
 build is the one a clean run at commit 3d59098 gives
-(`runs/release_1_1.rst`).
+(`runs/release_1_1.rst`), and every figure in the tables below comes from
+it.
+
+The flow at the head of `main` repairs the clock tree at both levels and
+gives the `hclk` registers spare flops on their own clock
+(`runs/release_1_1_second_build.rst`). Its second release build is
+complete for the partition only:
+
+- The partition passes the sign-off command (30 checks) and its own checks
+  that need no top: utilisation 53.80%, cell counts (spares 1.92%), spare
+  distance (187.7 um, per clock) and rule reports. Setup +0.099 ns, hold
+  +0.034 ns, register skew 0.240 ns, port skew 0.107 ns, clock-pin slew
+  104.8 ps.
+- Its worst tree pin reads 104.8 ps at the typical corner on the flow's
+  SPEF, and the long-branch copies' inputs at most 54.8 ps (236 ps in
+  release 1.1). The flat clock script needs the top and was not run.
+- The top's detailed route had not converged when this was written (6
+  violations in its 16th iteration, where release 1.1's top reached 0 in
+  its 7th). So no figure of the second build exists yet for the top, the
+  flat checks or the hand-off set, and `signoff/pending` keeps its
+  clock-tree row.
 
 Closed in release 1.1:
 
@@ -83,30 +103,37 @@ Closed in release 1.1:
 
 Open:
 
-- Clock-tree slew. Each partition's long tree branches get a copy of their
-  driver, fed from the driver's input net and placed among the far loads,
-  456 to 771 um from the driver. That wire now reaches the copies' inputs,
-  which read 224 to 236 ps at the typical corner (12 pins in each
-  partition), and the top's `hclk` root buffer input reads 156 ps; the bar
-  is 150 ps. Design review case ad foresaw it. Sign-off's own clock-pin
-  slew passes (112 ps and 149.8 ps), and flat insertion and skew pass.
-  Four trials of a repair on global-route parasitics met the bar at no
-  fixed place for a repeater, since the branches cross an SRAM; a repeater
-  halfway along the top's `hclk` port net took the root's input from 158 to
-  39 ps (`runs/clock_branch_slew.rst`). The next build
-  of both levels repairs these pins in the clock-tree stage.
-- Spare flops on `hclk`. Only the north strip's five clusters hold an
-  `hclk` flop, and 212 of the top's 618 `hclk` registers (in the west
-  column's north end and the strip's corners) lie over 250 um from one
-  (design review, case ar). A fix there would move a `clk` spare flop's
-  clock pin to an `hclk` leaf net in metal. The next build gives each
-  cluster near `hclk` registers an `hclk` flop.
-- A clock gate that drives a long branch of the partition's tree gets a
-  series buffer, not a copy with its enables (design review, case at). The
-  copy was written, but it changed the top's clock-tree database through
-  the placer's mirroring although the top never reaches it, so it waits for
-  the next build. In release 1.1 every such driver is a buffer.
-- Margins that a later change can use up: the top's clock-pin slew is
+- Clock-tree slew, release 1.1. Each partition's long tree branches got a
+  copy of their driver, fed from the driver's input net and placed among
+  the far loads. That wire then reached the copies' inputs, which read 224
+  to 236 ps at the typical corner (12 pins in each partition), and the
+  top's `hclk` root buffer input read 156 ps; the bar is 150 ps. The flow
+  now copies the branch's whole path from the ancestor nearest the loads,
+  placed along the way round the SRAMs, and stops if a tree input stays
+  over the limit on a second global route; a clock gate's copy takes its
+  enables (design review, cases ad and at). The top's clock-tree stage puts
+  a repeater on the `hclk` port net where its loads lie beyond one trunk
+  step. The partition of the second build meets the bar (above); the top's
+  is not yet routed (`runs/clock_branch_slew.rst`,
+  `runs/release_1_1_second_build.rst`).
+- Spare flops on `hclk`, release 1.1. Only the north strip's five clusters
+  hold an `hclk` flop, and 215 of the top's 630 `hclk` sequential cells lie over 250 um
+  from one (design review, case ar). The flow now gives the second flop of
+  every cluster within 250 um of an `hclk` register to `hclk` (10 of 30
+  clusters, same cells and area), and the distance check measures per
+  clock: on the placed top of the second build the farthest `hclk` register
+  lies 225.3 um from such a cluster. Those flops put `hclk` sinks in both
+  columns, and the tree builder then left fabric leaf buffers up to 800 um
+  from their registers (clock pins up to 315 ps on global-route
+  parasitics); the top's clock-tree stage now moves such buffers halfway
+  to their registers (case aw). Whether the routed top meets the bar is
+  open until its build finishes.
+- The partition's worst setup path in the second build is a multiplier
+  register at +0.099 ns (+0.265 ns, the SRAM0 read path, in release 1.1),
+  launched from a register at the end of a tree branch that wanders nine
+  buffers south-west under the gain SRAM. The SRAM0 read path widened to
+  +0.453 ns.
+- Margins that a later change can use up, in release 1.1: the top's clock-pin slew is
   149.8 ps against sign-off's 150 ps (`u_ahb_registers.commit_index[5]`,
   typical corner), and its spares are 2.96% of the logic cell area
   against a 3% bar.
@@ -193,10 +220,10 @@ parasitics of the last sign-off run of each level.
 | `make clock-tree` | main-clock insertion delay and skew over all levels at every corner, and the slew at every clock pin and every pin of the tree at every corner and mode | **fails** (release 1.1): insertion 3.102 ns and skew 0.437 ns (slow) pass; tree pins at 236 ps (`clk`, 12 in each partition) and 156 ps (`hclk`) at the typical corner, over 150 ps |
 | `make utilisation` | the partition's routed standard-cell utilisation within one outline step of 53% | pass, 53.97% with the spares (release 1.1) |
 | `make cell-counts-LEVEL` | cells by unit and by origin (repairs, ties, clock tree, diodes, spares) at synthesis, placement and routing, and the spare area within 1% to 3% of the logic cell area | pass: partition 1.92%, top 2.96% (release 1.1) |
-| `make spare-distance-LEVEL` | every register within 250 um of a spare cluster; every spare of its master, fixed, tied and unloaded | pass: farthest register 187.7 um (partition), 241.5 um (top) (release 1.1) |
+| `make spare-distance-LEVEL` | every register within 250 um of a spare cluster with a flop on the register's own clock, both traced through the tree to their port; every spare of its master, fixed, tied and unloaded | pass: farthest register 187.7 um (partition), 241.5 um (top) (release 1.1, clock-blind); per clock, partition 187.7 um (second build) |
 | `make scan-timing` | `scan_enable` to every scan flop and clock gate with `test_mode` live or held, and the test-mode capture paths, at 40 ns, per level and flat, at the slow and fast corners (OpenSTA); spares, tied and on no chain, are counted apart | pass (release 1.1): scan enable setup +21.046 ns, hold +0.401 ns; capture hold +0.016 ns |
 | `make current-density-LEVEL` | average current in the supply straps, their vias and the main-clock wires against the technology LEF's DC limits, at the workload's power | pass: largest ratio 0.253 (partition), 0.300 (top) (release 1.1) |
-| `make clock-branch-test` | the clock-tree stage copies only a buffer as a long branch's driver | pass |
+| `make clock-branch-test` | the clock-tree stage's copy of a long branch's cells takes every input of its original on the same net (a buffer and a clock gate), and a two-output cell is refused | pass |
 | `make handoff-check` | the hand-off views agree: pins, directions and widths in the LEF, every Liberty, the netlist and the pin order; the LEF's size; every Liberty loads; the spare instances of each level in its netlist and every SPEF | pass (release 1.1: 21 files; 360 and 540 spares) |
 | `make ir-sources-LEVEL` | writes the IR feed points that sign-off reads, which sign-off holds to the committed list | |
 | `make fingerprint-LEVEL` | writes a digest of the level's base layers, which an ECO release's rebuilt base must match | partition 57,083 instances, sha256 1981054d...; top 121,418 instances, sha256 b668267f... (release 1.1; full digests in `runs/release_1_1.rst`) |
@@ -273,6 +300,11 @@ In the release checkout `signoff run --release` passed at both levels, and
 `make handoff`, `make handoff-check` and `make handoff-test` passed
 (21 files, the spares in every netlist and SPEF). The clock script fails
 (Status, above), so release 1.1 is not signed off.
+
+The commits after 3d59098 from a4310cc on change the place and clock-tree
+stages of both levels, so `make signoff` at the head of `main` builds the
+second release build (`runs/release_1_1_second_build.rst`), not release
+1.1's databases. To rebuild release 1.1 itself, check out 3d59098.
 
 ## Release 1.0
 
