@@ -43,8 +43,8 @@ complete for the partition only:
   +0.034 ns, register skew 0.240 ns, port skew 0.107 ns, clock-pin slew
   104.8 ps.
 - Its worst tree pin reads 104.8 ps at the typical corner on the flow's
-  SPEF, and the long-branch copies' inputs at most 54.8 ps (236 ps in
-  release 1.1). The flat clock script needs the top and was not run.
+  SPEF (the clock port's net, which the top drives, left out), and the
+  long-branch copies' inputs at most 54.8 ps (236 ps in release 1.1). The flat clock script needs the top and was not run.
 - The top's detailed route had not converged when this was written (6
   violations in its 16th iteration, where release 1.1's top reached 0 in
   its 7th). So no figure of the second build exists yet for the top, the
