@@ -331,13 +331,13 @@ routing overflow where a trial was run. DRC is not run before routing.
      - 
    * - Release 1.1, second release build, top at b72b752
      - thp_top
-     - detailed route (not finished)
-     - -0.126 (global route)
-     - -0.126
-     - +0.053
+     - ECO, first round (not finished)
+     - +0.109 (ECO round 1)
      - 0
-     - 
-     - 
+     - +0.031
+     - 0
+     - 0 (detailed route)
+     - 429,450 (routed)
 
 The release build of release 1.1, as routed: the partition, and the top
 with its four partitions (record Release 1.1).

@@ -148,25 +148,39 @@ reports):
      - setup -0.126 ns (one endpoint), hold +0.053 ns, no overflow
        (global routing 17 min 44 s against 11 min in release 1.1)
 
-Detailed routing did not converge as release 1.1's did. Release 1.1's top
-reached 0 violations in its 7th iteration; this one went 17,112, 3,364,
-2,423, 274, 99, 50, 50, then stayed at 25 for four iterations and at 6 to 7
-from the 13th, and was still running in its 16th iteration, 65 minutes into
-the stage, when this record was written. The top has no routed database
-yet, so sign-off, the flat checks (flat timing, the clock script, scan
-timing) and the top's own project checks were not run on this build, and
-the hand-off set was not written.
+Detailed routing took 107 minutes, against 26 in release 1.1, whose top
+reached 0 violations in its 7th iteration. This one went 17,112, 3,364,
+2,423, 274, 99, 50, stayed between 4 and 25 from the 7th to the 16th, rose
+to 163 and 398 when the router widened its rip-up in the 17th and 25th, and
+reached 0 in its 32nd. The three antenna rounds after it converged in 3, 3
+and 1 iterations, leaving 3 antenna violations for the ECO stage. The
+trunk kept all its wire on Metal4 and Metal5 (50,511 and 46,461 um). The
+remaining violations of the middle iterations were not located; a scratch
+route of the same database, started to find them, was stopped once the
+stage itself converged.
 
-The router's remaining violations are not yet located; its report is
-written only when the stage ends. The moved leaf buffers stand in the west
-column's north end and the north strip, where the column's buses already
-fill Metal2 and Metal4, and are the first place to look.
+The ECO stage's first round, on extracted parasitics, found setup at
+-0.336 ns (AHB read data to ``ahb_hrdata``) and hold at -0.284 ns, and
+repaired them to +0.109 and +0.031 ns by resizing 10 cells and adding 3
+hold buffers, with 45 buffers for 84 slew violations:
+
+::
+
+   [INFO FLW-0052] round 1: setup -0.336 ns, hold 0.031 ns, 76 slew or capacitance violations
+   [INFO FLW-0050] round 1 changed 109 cells and routes 227 nets again
+
+Its routing of those 227 nets was at 82 violations in its 5th iteration
+when this record was written, 25 minutes into the stage, so the top has no
+final database yet. Sign-off, the flat checks (flat timing, the clock
+script, scan timing), the top's own project checks and the hand-off set
+were not run on this build.
 
 Not run
 -------
 
 * The top: sign-off, ``--record``, ``--release``, and every project check
   that reads the top or a flat view.
-* The partition's ``--release`` run, and the handoff checks.
+* The handoff checks. (The partition's ``--release`` run passed:
+  ``SIGNOFF PASS thp_partition: 30 passed``.)
 * The partition's checks that read the top (flat timing, the clock script,
   scan timing, the spare-distance test's top case, the handoff set).

@@ -45,11 +45,12 @@ complete for the partition only:
 - Its worst tree pin reads 104.8 ps at the typical corner on the flow's
   SPEF (the clock port's net, which the top drives, left out), and the
   long-branch copies' inputs at most 54.8 ps (236 ps in release 1.1). The flat clock script needs the top and was not run.
-- The top's detailed route had not converged when this was written (6
-  violations in its 16th iteration, where release 1.1's top reached 0 in
-  its 7th). So no figure of the second build exists yet for the top, the
-  flat checks or the hand-off set, and `signoff/pending` keeps its
-  clock-tree row.
+- The partition's `signoff run --release` passed.
+- The top's detailed route reached 0 violations in its 32nd iteration
+  after 107 minutes (release 1.1's in its 7th), and its ECO stage was still
+  routing its first round's repairs when this was written. So no figure of
+  the second build exists yet for the top, the flat checks or the hand-off
+  set, and `signoff/pending` keeps its clock-tree row.
 
 Closed in release 1.1:
 
