@@ -230,8 +230,8 @@ dict for {inst status} $statuses {
 # trunk net that the router reports against it is routed again with it.
 # Nets of other kinds in the way (signals, or leaf clock nets) then lose
 # their wires and are routed again as in the ECO stage, on their own
-# layers, with every net's guides back and every trunk net held special,
-# which the router passes over. Scratch runs on the top's net:
+# layers, with every other net's guides back and the repaired trunk nets
+# without guides, which the router then keeps as they are. Scratch runs on the top's net:
 # with an incremental global route the net took a new way through the
 # west column and 17 violations stayed; with the ECO stage's router setting
 # for all nets the trunk net itself took 117 um of Metal2 and Metal3,
@@ -385,12 +385,15 @@ dict for {name guides} $held_guides {
   create_guides [$block findNet $name] $guides
 }
 if {$violations > 0} {
-  # Every trunk net is held, not only the repaired ones: in the ECO-like
-  # run above the router's clock layer range did not keep a rerouted trunk
-  # net off Metal2 and Metal3.
-  set routed_trunks $trunks
+  # The repaired trunk nets keep their wires and lose their guides, so
+  # that the router keeps them as they are. Held special instead, with
+  # every other net's guides back, they gave the router 209 violations and
+  # 74 after four iterations.
+  set routed_trunks [lmap name $routing {$block findNet $name}]
+  set routed_guides [dict create]
   foreach net $routed_trunks {
-    $net setSpecial
+    dict set routed_guides [$net getName] [guide_list $net]
+    $net clearGuides
   }
   foreach name $others {
     set net [$block findNet $name]
@@ -406,8 +409,8 @@ if {$violations > 0} {
   detailed_route -output_drc $build/reports/antenna_drc.rpt -verbose 1
   uncover_reserved_tracks
   set violations [detailed_route_num_drvs]
-  foreach net $routed_trunks {
-    $net clearSpecial
+  dict for {name guides} $routed_guides {
+    create_guides [$block findNet $name] $guides
   }
 }
 if {$violations > 0} {
