@@ -141,15 +141,18 @@ eco-$(1): route-$(1)
 
 # Trunk inputs over the antenna rule get a diode, and their nets are routed
 # again on the trunk layers; with none, the ECO database passes through.
+# Not yet in the chain: on the second release build's top the stage left
+# routing violations around its diode (FLW-0035), so the finish still
+# reads the ECO database.
 antenna-$(1): eco-$(1)
 	STAGE_LOG=$$($(1)_BUILD)/logs/6_4_antenna.log $(RUN_STAGE) $$($(1)_BUILD)/6_4_antenna.odb \
 	  $$($(1)_INPUTS) $(ROUTE_SCRIPTS) $$($(1)_BUILD)/6_4_eco.odb $(FLOW_DIR)/common/antennas.tcl \
 	  $(FLOW_DIR)/common/route_checks.tcl -- \
 	  $(call openroad_stage,$(1),$(FLOW_DIR)/common/antennas.tcl)
 
-finish-$(1): antenna-$(1)
+finish-$(1): eco-$(1)
 	STAGE_LOG=$$($(1)_BUILD)/logs/6_5_finish.log $(RUN_STAGE) $$($(1)_BUILD)/6_final.odb \
-	  $$($(1)_INPUTS) $(ROUTE_SCRIPTS) $$($(1)_BUILD)/6_4_antenna.odb $(FLOW_DIR)/common/finish.tcl -- \
+	  $$($(1)_INPUTS) $(ROUTE_SCRIPTS) $$($(1)_BUILD)/6_4_eco.odb $(FLOW_DIR)/common/finish.tcl -- \
 	  $(call openroad_stage,$(1),$(FLOW_DIR)/common/finish.tcl)
 
 # KLayout reads the DEF with the LEFs named in a .lyt, whose paths count

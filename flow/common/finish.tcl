@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/common/corners.tcl
 source $flow_dir/common/reports.tcl
 
-open_routed_stage 6_4_antenna.odb
+open_routed_stage 6_4_eco.odb
 set block [ord::get_db_block]
 
 # NAMES
