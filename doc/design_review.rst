@@ -19,7 +19,9 @@ release 1.1 build from a series buffer to a copy of the branch's driver.
 Cases ak to ao come from a review of the buffer that each fabric clock gate
 at the top now drives, added in the same build. Cases ap to av come from a
 review of the top's spare grid by region and of the long-branch rule for a
-clock gate, both changed before the release build of release 1.1.
+clock gate, both changed before the release build of release 1.1. Cases aw
+to az come from the second release build of release 1.1, whose top failed
+sign-off's antenna check and two project checks.
 
 .. list-table::
    :header-rows: 1
@@ -598,15 +600,61 @@ clock gate, both changed before the release build of release 1.1.
        ``hclk`` registers, and the tree builder clusters sparse sinks
        without regard to the partitions between them.
      - serious
-     - Written, not yet routed. On the top placed with the new clocks the tree
+     - Partly fixed. On the top placed with the new clocks the tree
        builder left ``hclk`` leaf buffers up to 800 um from their
        registers, and their clock pins read 175 to 315 ps at the typical
        corner on global-route parasitics (``spare_23_flop_1`` the worst).
        The top's clock-tree stage now moves a leaf buffer that stands over
        200 um from its registers' centre halfway there along the way round
        the partitions (29 buffers), after which the worst ``hclk`` pin
-       read 164 ps on the same measure. Sign-off's clock-pin slew and the
-       clock script judge the routed result, once the second release
-       build's top is routed.
+       read 164 ps on the same measure. Routed, sign-off's clock-pin slew
+       reads 93.8 ps at the top (149.8 ps in release 1.1), but the clock
+       script still finds one ``hclk`` tree pin at 168 ps, the input of
+       the AHB count clock gate, and two ``clk`` delay-chain inputs at
+       167 ps. Open.
      - sign-off clock slew, ``make clock-tree``, record Release 1.1,
        second release build
+   * - ax
+     - A trunk net is routed in detail in the global-route stage, after that
+       stage's antenna repair, which sees only global routes, and the route
+       and ECO stages hold trunk nets special while they repair antennas.
+       Nothing repairs a trunk wire that reaches a gate on Metal4 alone.
+     - serious
+     - The second release build's top failed sign-off's antenna check on
+       ``gated_clock_1_net``: about 130 um of Metal4 hangs on a delay
+       buffer's input (ratio 294, rule 200). Not fixed. A stage written
+       for it (``make antenna-LEVEL``) gives each such input a diode under
+       the net's own Metal4 guide and routes the net again on the trunk
+       layers, then the nets in its way on their own layers. On the
+       build's top it cleared the antenna but left 5 routing violations at
+       the diode's via stack after the trunk-layer pass and 65 after the
+       second pass, so it is not in the chain; every variant tried is in
+       the record. Its failure lines have no damaged-input test yet.
+     - sign-off antenna check, record Release 1.1, second release build
+   * - ay
+     - The north-west corner of ``u_partition0`` is the only way between
+       the north strip and the west column. Every net between the two, and
+       the ``g_stage`` clock gates' level-2 buffers that the tree builder
+       puts there, meet at that corner.
+     - minor (run time), serious for a metal-only ECO there
+     - Not fixed. With the new ``hclk`` spare nets through the corner, the
+       top's detailed route took 107 minutes (26 in release 1.1) and all
+       50 violations left after its fifth iteration lay within 25 um of the
+       corner; the ECO stage's reroutes took most of its 115 minutes there.
+       A density limit over the corner, or ``hclk`` for the column's spare
+       flops from a branch that does not come from the north strip, are the
+       candidates.
+     - record Release 1.1, second release build (section Where the router
+       stuck)
+   * - az
+     - Spare cells are placed FIRM before the design's cells and the
+       spare-distance check requires every spare fixed, but a later stage
+       can change a spare's placement status.
+     - minor
+     - Not fixed. ``spare_23_flop_1``, an ``hclk`` spare flop whose clock
+       pin was the worst of case aw, is FIRM after the clock-tree stage and
+       PLACED from the global-route stage on, at the same location, and
+       ``make spare-distance-thp_top`` fails on it. The step that changes it
+       was not found.
+     - ``make spare-distance-thp_top``, record Release 1.1, second release
+       build

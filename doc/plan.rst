@@ -1011,6 +1011,24 @@ rule report at each level holds the layout to them:
   signal pins, given to the placer for every placement and legalisation;
 * one Metal5 track in four free of block wires, as above.
 
+Antennas. The global-route stage puts a diode beside each partition input
+and each gate that a partition output drives, and repairs antennas on the
+global routes before the trunks are routed in detail on Metal4 and Metal5;
+the route and ECO stages repair antennas after each detailed route, with
+the trunk nets held special so that the repair leaves their wires alone. A
+trunk wire that reaches a gate on Metal4 alone is therefore not repaired
+in the chain yet. A stage written for it (``make antenna-LEVEL``, not yet
+between the ECO stage and the finish) gives the gate a diode in the
+nearest free gap under the net's own Metal4 guide, where the wire that
+breaks the rule runs, and routes the net again, alone, inside its own
+guides on the trunk layers; a trunk net that the router reports against it
+is routed again with it, and a signal or leaf net in the way loses its wire
+and is routed again on its own layers round the repaired trunk. It stops if
+an input stays over the rule, a trunk net is left without wire, or a
+routing violation remains, and with nothing to repair the ECO database
+passes through unchanged. On the second release build's top it left
+routing violations around the diode.
+
 Spare cells and metal-only ECOs
 ===============================
 

@@ -331,13 +331,13 @@ routing overflow where a trial was run. DRC is not run before routing.
      - 
    * - Release 1.1, second release build, top at b72b752
      - thp_top
-     - ECO, first round (not finished)
-     - +0.109 (ECO round 1)
+     - sign-off, SIGNOFF FAIL (antenna, record)
+     - +0.149
      - 0
      - +0.031
      - 0
-     - 0 (detailed route)
-     - 429,450 (routed)
+     - 0
+     - 430,223 (routed)
 
 The release build of release 1.1, as routed: the partition, and the top
 with its four partitions (record Release 1.1).
@@ -345,3 +345,10 @@ with its four partitions (record Release 1.1).
 .. image:: images/partition_release_1_1_final.png
 
 .. image:: images/top_release_1_1_final.png
+
+The second release build of release 1.1, as routed: the partition, and the
+top with its four partitions (record Release 1.1, second release build).
+
+.. image:: images/partition_release_1_1_second_final.png
+
+.. image:: images/top_release_1_1_second_final.png

@@ -154,33 +154,212 @@ reached 0 violations in its 7th iteration. This one went 17,112, 3,364,
 to 163 and 398 when the router widened its rip-up in the 17th and 25th, and
 reached 0 in its 32nd. The three antenna rounds after it converged in 3, 3
 and 1 iterations, leaving 3 antenna violations for the ECO stage. The
-trunk kept all its wire on Metal4 and Metal5 (50,511 and 46,461 um). The
-remaining violations of the middle iterations were not located; a scratch
-route of the same database, started to find them, was stopped once the
-stage itself converged.
+trunk kept all its wire on Metal4 and Metal5 (50,511 and 46,461 um).
 
-The ECO stage's first round, on extracted parasitics, found setup at
--0.336 ns (AHB read data to ``ahb_hrdata``) and hold at -0.284 ns, and
-repaired them to +0.109 and +0.031 ns by resizing 10 cells and adding 3
-hold buffers, with 45 buffers for 84 slew violations:
+Where the router stuck
+~~~~~~~~~~~~~~~~~~~~~~
+
+A scratch run of the route stage's own steps on the same global-route
+database, at 6 threads with the iteration limit at 5, gave the stage's
+counts iteration by iteration (17,112, 3,364, 2,423, 274, 99, 50) and wrote
+the 50 violations that were left. All 50 lie in one spot, x 130 to 155 um
+and y 4,154 to 4,180 um: the north-west corner of ``u_partition0``, where
+the west column meets the north strip (26 shorts on Metal3, 13 on Metal4,
+6 on Metal2, 5 spacing). The nets there run from the north strip down the
+west column past that corner (``u_ahb_registers.sequence_count[25]`` and
+repair buffers' nets 300 to 400 um long), among the level-2 buffers of the
+ten ``g_stage`` clock gates (``clkbuf_2_*_u_ahb_registers.g_stage[*].stage_clk``,
+sg13g2_buf_8, FIRM, x 133 to 173 um), and the ``hclk`` leaf nets of the
+new spare flops (``clknet_5_7_0_hclk_regs_split``, 285 um across). Release
+1.1's top had the same ``g_stage`` buffers at the same corner and routed
+in 26 minutes; the new ``hclk`` nets through the corner are the change.
+The corner is every way between the north strip and the west column, so
+any net between them crosses it. No fix is in the flow yet: a density
+limit over the corner, or the column's ``hclk`` spares on a branch of their
+own that does not come from the north strip, are the candidates.
+
+.. image:: images/top_release_1_1_second_corner.png
+
+The picture shows the routed top's north-west corner (x 0 to 400 um, y
+3,950 to 4,324 um), with the west column on the left and ``u_partition0``
+at the bottom right.
+
+ECO stage
+~~~~~~~~~
+
+The session that ran the ECO stage ended during its first round's
+reroute, and ``make signoff`` ran the stage again from the routed database.
+It took 115 minutes in three rounds:
 
 ::
 
    [INFO FLW-0052] round 1: setup -0.336 ns, hold 0.031 ns, 76 slew or capacitance violations
    [INFO FLW-0050] round 1 changed 109 cells and routes 227 nets again
+   [INFO FLW-0052] round 2: setup 0.091 ns, hold 0.031 ns, 9 slew or capacitance violations
+   [INFO FLW-0050] round 2 changed 7 cells and routes 12 nets again
+   [INFO FLW-0052] round 3: setup 0.104 ns, hold 0.031 ns, 4 slew or capacitance violations
+   [INFO FLW-0050] round 3 changed 0 cells and routes 0 nets again
 
-Its routing of those 227 nets was at 82 violations in its 5th iteration
-when this record was written, 25 minutes into the stage, so the top has no
-final database yet. Sign-off, the flat checks (flat timing, the clock
-script, scan timing), the top's own project checks and the hand-off set
-were not run on this build.
+Round 1 resized 10 cells for setup (``ahb_hrdata``), added 3 hold buffers,
+and 45 buffers for 84 slew violations that extraction showed and the
+global route's estimate had not. Its reroute of 227 nets took 16
+iterations, mostly single-threaded tiles iterations around the same corner.
+The 4 electrical misses left at the flow's slow-corner 0.75 ns slew limit
+are the same kind as release 1.1's (the partitions' ``scan_out[0]`` nets at
+0.79 to 0.84 ns); sign-off's electrical check, at its own corners and
+limits, passed them. The flow's last antenna check left one net:
+
+::
+
+   Net: gated_clock_1_net
+     Pin:   clock_delay_gated_clock_tap_39_1_0/A (sg13g2_buf_2)
+       Layer: Metal4 ... Cumulative area ratio:  294.17
+       Required ratio:  200.00 (Cumulative area) (VIOLATED)
+
+The stage did not stop on it: its checks stop on routing violations and
+reserved-track shapes, not on an antenna left over.
+
+Top sign-off
+~~~~~~~~~~~~
+
+::
+
+   FAIL  antenna      0 of 1 items passed, 66 s
+         fail nets: 1 nets break an antenna rule: gated_clock_1_net on Metal4 at clock_delay_gated_clock_tap_39_1_0/A (ratio 294.17, at most 200.00)
+   FAIL  record       17 of 19 items passed, 0 s
+         fail excepted_endpoints: 3652, recorded as 3658 (within 0.02)
+         fail wire_length_um: 2.641e+06, recorded as 2.5732e+06 (within 5.15e+04)
+   SIGNOFF FAIL thp_top (not signed off): 29 passed; failed: antenna, record; not applicable: lock, frozen, faults
+
+The record fails because the committed record is release 1.1's first
+build's; it is renewed only on a build that passes. Every other check
+passed, with setup +0.149 ns, hold +0.031 ns, clock-pin slew 93.8 ps
+(149.8 ps in release 1.1), port skew 0.359 ns, IR drop 0.399% (4.79 mV),
+power 165.0 mW, 25,708 routed cells (430,223 um2).
+
+The trunk net's wire was routed in the global-route stage, on Metal4 and
+Metal5 alone, after that stage's antenna repair, which saw only its global
+route; the route and ECO stages hold trunk nets special while they repair
+antennas, so that the repair does not take their wires. A Metal4 run of
+about 130 um north from the delay buffer's input joins the rest of the net
+only on Metal5, so while Metal4 is etched it hangs on that gate alone.
+
+Project checks
+~~~~~~~~~~~~~~
+
+``make signoff`` went on to the project checks on this top:
+
+* ``make clock-tree`` fails at the typical corner, by 17 and 18 ps at three
+  pins: ``clk`` tree pins at 167 ps (``clock_delay_gated_clock_tap_50_1_0/A``,
+  2 of 12,464 pins) and ``hclk`` at 168 ps
+  (``u_ahb_registers.u_count_gate.u_cell/CLK``, 1 of 982). The long-branch
+  copies of release 1.1 (236 ps) and the ``hclk`` root buffer (156 ps) are
+  no longer among the pins over. Insertion 3.297 ns and skew 0.503 ns at
+  the slow corner, 2.044 and 0.255 ns typical, 1.372 and 0.130 ns fast.
+* ``make flat-timing`` passes: setup +0.099 ns at slow, hold +0.031 ns at
+  fast, boundary paths +1.601 and +0.196 ns. Its test misses its
+  ``top_clock_slew`` case, whose line the good inputs give while the clock
+  script fails, as in release 1.1.
+* ``make spare-distance-thp_top`` fails: ``spare_23_flop_1`` is not fixed.
+  It is FIRM after the place and clock-tree stages and PLACED from the
+  global-route stage on, at the same location; what changed it was not
+  found. Its distances pass: farthest register 241.7 um, per clock 241.7 um
+  on ``clk`` and 241.5 um on ``hclk``.
+* Passed: four-state, scan shift at both levels and its test, rule reports
+  at both levels and their test, utilisation, cell counts at both levels
+  and their test, the partition's spare distance and the spare-distance
+  test, current density at both levels (largest ratio 0.459 at the top)
+  and its test, scan timing and its test, the clock-branch test.
+
+Antenna probe with the stricter deck
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's antenna deck counts a driver that only a higher metal joins as
+protection. A copy of it that counts, for each layer, only the diffusion
+joined at or below that layer was run on both GDS files (KLayout, 13
+minutes for the top). It reads the trunk input above at 294.9, and two top
+gates just over 200 (200.1 at ``_16426_``, 200.2 at ``place13959``). In
+the partition it reads five gates inside SRAM0's layout, above its control
+pins: three at 238 to 256 on Metal2 and two at 202 and 208 on Metal4. The
+SRAM's own layout run alone gives none, so the ratio comes from the
+partition's wires on those pins, most likely the tie nets that join the
+SRAM's test inputs. The sign-off command passes the partition's antenna
+check, and the OpenROAD check reads none there; which of the two counts
+is right for those pins was not settled.
+
+Repair stage for the trunk antenna, not yet in the chain
+--------------------------------------------------------
+
+A stage written for it sits between the ECO stage and the finish
+(``make antenna-LEVEL``, ``6_4_antenna.odb``; c415c2f put it in the chain,
+c0e10fa changed its second pass, and the commit after took it out of the
+chain again, so that the finish reads the ECO database as before). It reads the ECO
+database and finds each trunk input over the rule. The gate gets a diode
+in the nearest gap free of cells under the net's own Metal4 guide over
+that pin, where the wire that breaks the rule runs (a gap under no other
+net's wire on Metal2 to Metal4 first, when there is one). The net is then
+routed again, alone, inside its own guides on the trunk layers, with every
+other wire in place; a trunk net that the router reports against it is
+routed again with it. Nets of other kinds still in the way lose their
+wires and are routed again as in the ECO stage, on their own layers, with
+every other net's guides back and the repaired trunk nets without guides,
+so that the router keeps them as routed. The stage stops if a trunk input stays over
+the rule, a trunk net is left without wire, or a routing violation
+remains. With nothing to repair the ECO database passes through byte for
+byte.
+
+Scratch runs of the stage on a copy of this build's ECO database, each
+a step towards the stage as committed:
+
+* Diode legalised at the gate's pin, net routed after an incremental
+  global route: the diode landed 13.2 um away among the delay chain's via
+  stacks, the net took a new way through the west column, and the router
+  stayed at 17 violations for seven iterations.
+* Diode in the nearest gap under the net's Metal4 guide
+  (65.28, 4142.88 um, 58 um north of the gate), net routed inside its own
+  guides on the trunk layers: 117, 18, then 5 violations for six
+  iterations, all at the diode's via stack, against two signal nets and a
+  leaf clock net.
+* The same, then those three nets routed again with every other net held
+  fixed: 228, then 60 violations, not converging.
+* The same diode, then the router as in the ECO stage for every net: 38,
+  3, 2, 0 violations and no antenna violation, but the rerouted trunk net
+  took 15.1 um of Metal2 and 101.8 um of Metal3, which the trunk rule
+  forbids.
+* The trunk-layer route above, then the three nets in the way routed
+  again as in the ECO stage with every trunk net held special (c415c2f,
+  in the release checkout): 209, 91, then 74 violations for two
+  iterations; stopped. The same with only the repaired net held special
+  (a scratch run) started the same way, 209 and 91; stopped.
+
+In the release checkout, pulled to c415c2f and then c0e10fa,
+``make gds-thp_top`` ran the stage on both levels at 8 threads. The
+partition's ECO database passed through, and its final database, DEF,
+netlist and three views came out byte for byte as before (sha256), so
+nothing of the top above them changed. At the top, with c0e10fa:
+
+::
+
+   [INFO FLW-0098] diode trunk_diode_0 at (65.28, 4142.88) for clock_delay_gated_clock_tap_39_1_0/A on gated_clock_1_net
+   [INFO FLW-0099] 5 violations left against net12640, net15112, clknet_3_3_0_u_ahb_registers.g_stage\[0\].stage_clk; those nets are routed again on their own layers
+
+and the second pass, with the repaired net kept as routed and every other
+net's guides back, went 233, 81, 65; it was stopped there. Both second
+passes start far above the 5 violations that the first left, while the
+ECO-like route in one pass started at 38, so the router's state after the
+trunk-layer pass in the same session is the first suspect (the route
+stage's own notes record that the router stays loaded in a session). A
+second pass in a session of its own is the next trial.
+
+The release checkout was then pulled to the commit that takes the stage
+out of the chain, and its finish and GDS stages ran again from the ECO
+database; the records above are of those databases.
 
 Not run
 -------
 
-* The top: sign-off, ``--record``, ``--release``, and every project check
-  that reads the top or a flat view.
-* The handoff checks. (The partition's ``--release`` run passed:
-  ``SIGNOFF PASS thp_partition: 30 passed``.)
-* The partition's checks that read the top (flat timing, the clock script,
-  scan timing, the spare-distance test's top case, the handoff set).
+* ``signoff run --record`` and ``--release`` at the top, and the hand-off
+  set, since the top fails sign-off. (The partition's ``--release`` run
+  passed: ``SIGNOFF PASS thp_partition: 30 passed``.)
+* A bad-input test for the antenna stage's failure lines (FLW-0035,
+  FLW-0078, FLW-0089, FLW-0095 to FLW-0097).

@@ -33,24 +33,37 @@ build is the one a clean run at commit 3d59098 gives
 it.
 
 The flow at the head of `main` repairs the clock tree at both levels and
-gives the `hclk` registers spare flops on their own clock
-(`runs/release_1_1_second_build.rst`). Its second release build is
-complete for the partition only:
+gives the `hclk` registers spare flops on their own clock. Its second
+release build (`runs/release_1_1_second_build.rst`) is complete and is not
+signed off either:
 
-- The partition passes the sign-off command (30 checks) and its own checks
-  that need no top: utilisation 53.80%, cell counts (spares 1.92%), spare
-  distance (187.7 um, per clock) and rule reports. Setup +0.099 ns, hold
-  +0.034 ns, register skew 0.240 ns, port skew 0.107 ns, clock-pin slew
-  104.8 ps.
-- Its worst tree pin reads 104.8 ps at the typical corner on the flow's
-  SPEF (the clock port's net, which the top drives, left out), and the
-  long-branch copies' inputs at most 54.8 ps (236 ps in release 1.1). The flat clock script needs the top and was not run.
-- The partition's `signoff run --release` passed.
-- The top's detailed route reached 0 violations in its 32nd iteration
-  after 107 minutes (release 1.1's in its 7th), and its ECO stage was still
-  routing its first round's repairs when this was written. So no figure of
-  the second build exists yet for the top, the flat checks or the hand-off
-  set, and `signoff/pending` keeps its clock-tree row.
+- The partition passes the sign-off command (30 checks) and every project
+  check that reads it: setup +0.099 ns, hold +0.034 ns, register skew
+  0.240 ns, port skew 0.107 ns, clock-pin slew 104.8 ps. Its long-branch
+  copies, 236 ps in release 1.1, are no longer over the clock script's bar.
+- The top fails the sign-off command's antenna check: about 130 um of
+  Metal4 on the trunk net `gated_clock_1_net` hangs on a delay buffer's
+  input (ratio 294, rule 200). Its record check fails too, as it does on
+  any new build until the record is renewed. Every other check passes:
+  setup +0.149 ns, hold +0.031 ns, clock-pin slew 93.8 ps (149.8 ps in
+  release 1.1).
+- `make clock-tree` fails by 17 and 18 ps at three tree pins at the
+  typical corner (167 ps at `clock_delay_gated_clock_tap_50_1_0/A`,
+  168 ps at the AHB count clock gate's input), and
+  `make spare-distance-thp_top` fails because one spare flop,
+  `spare_23_flop_1`, is no longer fixed after the global-route stage.
+  Every other project check passes.
+- The top's detailed route took 107 minutes and its ECO stage 115; the
+  router's last violations all lay at the north-west corner of
+  `u_partition0`, the only way between the north strip and the west
+  column (design review, case ay).
+
+A stage that gives a trunk input over the antenna rule a diode under the
+net's own Metal4 wire and routes that net again is written
+(`make antenna-LEVEL`, design review case ax), but it is not in the
+flow's chain: on the second build's top it left routing violations around
+the diode. At the partition it passes the ECO database through, and the
+partition's final database and views stay byte for byte the same.
 
 Closed in release 1.1:
 
@@ -104,31 +117,32 @@ Closed in release 1.1:
 
 Open:
 
-- Clock-tree slew, release 1.1. Each partition's long tree branches got a
-  copy of their driver, fed from the driver's input net and placed among
-  the far loads. That wire then reached the copies' inputs, which read 224
-  to 236 ps at the typical corner (12 pins in each partition), and the
-  top's `hclk` root buffer input read 156 ps; the bar is 150 ps. The flow
-  now copies the branch's whole path from the ancestor nearest the loads,
-  placed along the way round the SRAMs, and stops if a tree input stays
-  over the limit on a second global route; a clock gate's copy takes its
-  enables (design review, cases ad and at). The top's clock-tree stage puts
-  a repeater on the `hclk` port net where its loads lie beyond one trunk
-  step. The partition of the second build meets the bar (above); the top's
-  is not yet routed (`runs/clock_branch_slew.rst`,
+- Clock-tree slew. In release 1.1 each partition's long-branch copies
+  read 224 to 236 ps at the typical corner and the top's `hclk` root
+  buffer input 156 ps; the bar is 150 ps. The flow now copies a branch's
+  whole path round the SRAMs (design review, cases ad and at), and the
+  partition of the second build meets the bar. Its top misses it at three
+  other pins, by 17 and 18 ps (Status, above;
   `runs/release_1_1_second_build.rst`).
-- Spare flops on `hclk`, release 1.1. Only the north strip's five clusters
-  hold an `hclk` flop, and 215 of the top's 630 `hclk` sequential cells lie over 250 um
-  from one (design review, case ar). The flow now gives the second flop of
-  every cluster within 250 um of an `hclk` register to `hclk` (10 of 30
-  clusters, same cells and area), and the distance check measures per
-  clock: on the placed top of the second build the farthest `hclk` register
-  lies 225.3 um from such a cluster. Those flops put `hclk` sinks in both
-  columns, and the tree builder then left fabric leaf buffers up to 800 um
-  from their registers (clock pins up to 315 ps on global-route
-  parasitics); the top's clock-tree stage now moves such buffers halfway
-  to their registers (case aw). Whether the routed top meets the bar is
-  open until its build finishes.
+- Spare flops on `hclk`. The flow gives the second flop of every cluster
+  within 250 um of an `hclk` register to `hclk` (case ar), and moves a
+  fabric leaf buffer that the tree builder leaves far from its registers
+  (case aw); the top's clock-pin slew fell to 93.8 ps. One of those flops
+  is no longer fixed after the global-route stage (case az), and its nets
+  helped crowd the corner where the top's router stuck (case ay).
+- The trunk antenna (case ax): the top of the second build fails
+  sign-off's antenna check, and the stage written for it does not yet
+  route clean (above; `runs/release_1_1_second_build.rst`).
+- The stricter antenna deck (the kit's deck counting, for each layer, only
+  diffusion joined at or below it) reads five gates inside SRAM0's layout
+  at 202 to 256 in the partition, on the SRAM's control pins, and two top
+  gates at 200.1 and 200.2; the sign-off command passes both levels there.
+  Which count is right for those SRAM pins is not settled.
+- The flow's global-route report reads setup without reading the SDC again
+  after its last estimate, so its port budgets count from an earlier
+  clock arrival: -0.126 ns there in the second build, while the same
+  database with the SDC read again gives +0.043 ns, which the route stage's
+  entry check uses.
 - The partition's worst setup path in the second build is a multiplier
   register at +0.099 ns (+0.265 ns, the SRAM0 read path, in release 1.1),
   launched from a register at the end of a tree branch that wanders nine
