@@ -187,7 +187,7 @@ at the bottom right.
 ECO stage
 ~~~~~~~~~
 
-The session that ran the ECO stage ended during its first round's
+The first run of the ECO stage was cut off during its first round's
 reroute, and ``make signoff`` ran the stage again from the routed database.
 It took 115 minutes in three rounds:
 
