@@ -626,10 +626,13 @@ sign-off's antenna check and two project checks.
        for it (``make antenna-LEVEL``) gives each such input a diode under
        the net's own Metal4 guide and routes the net again on the trunk
        layers, then the nets in its way on their own layers. On the
-       build's top it cleared the antenna but left 5 routing violations at
-       the diode's via stack after the trunk-layer pass and 65 after the
-       second pass, so it is not in the chain; every variant tried is in
-       the record. Its failure lines have no damaged-input test yet.
+       build's top it left 5 routing violations at the diode's via stack
+       after the trunk-layer pass and 65 after the second pass, and with
+       the second pass in a session of its own it routed clean but the
+       gate still read 294: the router joined the diode to the net away
+       from the gate's Metal4 run. It is not in the chain; every variant
+       tried is in the record. Its failure lines have no damaged-input
+       test yet.
      - sign-off antenna check, record Release 1.1, second release build
    * - ay
      - The north-west corner of ``u_partition0`` is the only way between

@@ -1027,7 +1027,8 @@ and is routed again on its own layers round the repaired trunk. It stops if
 an input stays over the rule, a trunk net is left without wire, or a
 routing violation remains, and with nothing to repair the ECO database
 passes through unchanged. On the second release build's top it left
-routing violations around the diode.
+routing violations around the diode, or, routed clean, joined the diode to
+the net away from the gate's Metal4 run.
 
 Spare cells and metal-only ECOs
 ===============================

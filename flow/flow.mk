@@ -142,8 +142,10 @@ eco-$(1): route-$(1)
 # Trunk inputs over the antenna rule get a diode, and their nets are routed
 # again on the trunk layers; with none, the ECO database passes through.
 # Not yet in the chain: on the second release build's top the stage left
-# routing violations around its diode (FLW-0035), so the finish still
-# reads the ECO database.
+# routing violations around its diode (FLW-0035), or, with its second pass
+# in a session of its own, routed clean with the diode joined to the net
+# away from the gate's Metal4 run, so the finish still reads the ECO
+# database.
 antenna-$(1): eco-$(1)
 	STAGE_LOG=$$($(1)_BUILD)/logs/6_4_antenna.log $(RUN_STAGE) $$($(1)_BUILD)/6_4_antenna.odb \
 	  $$($(1)_INPUTS) $(ROUTE_SCRIPTS) $$($(1)_BUILD)/6_4_eco.odb $(FLOW_DIR)/common/antennas.tcl \

@@ -348,8 +348,20 @@ net's guides back, went 233, 81, 65; it was stopped there. Both second
 passes start far above the 5 violations that the first left, while the
 ECO-like route in one pass started at 38, so the router's state after the
 trunk-layer pass in the same session is the first suspect (the route
-stage's own notes record that the router stays loaded in a session). A
-second pass in a session of its own is the next trial.
+stage's own notes record that the router stays loaded in a session).
+
+A scratch trial then ran the trunk-layer pass, wrote the database, and ran
+the second pass in a session of its own (8 threads each). The second pass
+went 28, 6, 2, 0, so the session was the cause of the 233. But the
+antenna check on its result still reads 294.14 at
+``clock_delay_gated_clock_tap_39_1_0/A``: the trunk-layer route rebuilt the
+same Metal4 run on the gate, and joined the diode, 58 um north, to the net
+another way, so the diode guards nothing on that run. A diode on the
+trunk layers protects the gate only where its via stack meets the gate's
+own Metal4 run, which the router does not promise. The next trial is a
+diode beside the gate joined to its pin below Metal4 (the trunk rule's
+check would then need to allow that link), or a Metal5 jump close to the
+gate that cuts the Metal4 run.
 
 The release checkout was then pulled to the commit that takes the stage
 out of the chain, and its finish and GDS stages ran again from the ECO

@@ -61,8 +61,9 @@ signed off either:
 A stage that gives a trunk input over the antenna rule a diode under the
 net's own Metal4 wire and routes that net again is written
 (`make antenna-LEVEL`, design review case ax), but it is not in the
-flow's chain: on the second build's top it left routing violations around
-the diode. At the partition it passes the ECO database through, and the
+flow's chain: on the second build's top it either left routing violations
+around the diode or, routed clean, joined the diode to the net away from
+the gate's Metal4 run, which kept the ratio at 294. At the partition it passes the ECO database through, and the
 partition's final database and views stay byte for byte the same.
 
 Closed in release 1.1:
