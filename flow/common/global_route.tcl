@@ -294,7 +294,24 @@ reroute_repairs
 
 # ANTENNAS
 # The diodes go in before detailed routing, where they still find room.
+# The repair holds each gate that it protects in place while it legalises
+# the diodes and then leaves that gate PLACED whatever it was before: in
+# the second release 1.1 build a FIRM spare flop whose clock pin got a
+# diode came out PLACED, and the spare check failed on it. Every cell
+# takes back the status it had before the repair.
+set statuses [dict create]
+foreach inst [$block getInsts] {
+  dict set statuses $inst [$inst getPlacementStatus]
+}
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+set restored 0
+foreach inst [$block getInsts] {
+  if {[dict exists $statuses $inst] && [$inst getPlacementStatus] ne [dict get $statuses $inst]} {
+    $inst setPlacementStatus [dict get $statuses $inst]
+    incr restored
+  }
+}
+utl::info FLW 48 "$restored cells given back their placement status after the antenna repair"
 check_placement -verbose
 check_antennas -report_file $build/reports/grt_antennas.txt
 
@@ -364,7 +381,11 @@ global_connect
 check_supplies {VDD VSS}
 
 # REPORTS
-estimate_parasitics -global_routing
+# The port budgets follow the tree, so the constraints are read again with
+# the parasitics, as the route stage's entry check reads them. Without that
+# the second release 1.1 build's report read -0.126 ns of setup at the top
+# where the entry check read +0.043 ns.
+read_parasitics global_routing
 report_clock_tree $build/reports/grt_clock.txt
 report_corner_slacks $build/reports/grt_slack.txt
 # Trunk guides below the trunk layers, beyond the gcell of a pin.

@@ -21,6 +21,16 @@ set trunk_step 400.0
 set tap_span 320.0
 set tap_sinks 160
 set clock_step_master sg13g2_buf_2
+# The first cell of a delay chain is the input that the trunk wire reaches.
+# In the second release 1.1 build 310 um of Metal4 on gated_clock_1_net hung
+# on a chain's first sg13g2_buf_2 (gate area 0.213 um2, antenna ratio 294
+# against the rule's 200), and three other chain inputs read 316 to 550
+# where a driver on the same wire let them pass. An sg13g2_buf_8 has 3.4
+# times the gate area.
+set clock_head_master sg13g2_buf_8
+# A clock net with a load further than this from its driver, round the
+# partitions, is cut by a repeater halfway (see far_load_repeater).
+set clock_reach 800.0
 
 # DESIGN OBJECTS
 proc clock_port_net {name} {
@@ -262,17 +272,80 @@ proc partition_middles {partition_groups} {
 # Delay cells ahead of a cell's clock input: the input is moved to the end
 # of a new chain that starts on its old net.
 proc insert_clock_delay {inst pin_name cells prefix} {
-  global clock_step_master
+  global clock_step_master clock_head_master
   set iterm [$inst findITerm $pin_name]
   set net [$iterm getNet]
   lassign [$inst getLocation] x y
   for {set cell 0} {$cell < $cells} {incr cell} {
     set output [new_clock_net ${prefix}_$cell]
-    new_clock_buffer $clock_step_master ${prefix}_$cell $net $output $x $y
+    new_clock_buffer [expr {$cell == 0 ? $clock_head_master : $clock_step_master}] ${prefix}_$cell \
+      $net $output $x $y
     set net $output
   }
   $iterm disconnect
   $iterm connect $net
+}
+
+# FAR LOADS
+# A clock net whose load lies more than clock_reach from its driver, on the
+# way round the partitions, gets a repeater halfway along the way to its
+# farthest load, and every load nearer to the repeater than to the driver
+# moves to it; both nets are cut in turn while they reach too far.
+# In the second release 1.1 build a gate's strong buffer drove
+# 1.3 mm of wire to four delay chains along the west column and the north
+# strip, and a leaf buffer of the fabric tree in the north strip drove the
+# AHB count clock gate 1.0 mm away in the west column: those inputs read 158
+# to 168 ps of slew at the typical corner, against 150 ps. Returns the
+# repeater, or NULL where the net needs none.
+proc far_load_repeater {net master name grid} {
+  global clock_reach
+  set step [dict get $grid step]
+  lassign [location [$net getFirstOutput]] driver_x driver_y
+  set from_driver [branch_grid_distances $grid [branch_grid_cell $grid $driver_x $driver_y]]
+  set loads {}
+  set farthest ""
+  set farthest_steps -1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [location $iterm] x y
+    set cell [branch_grid_cell $grid $x $y]
+    set steps [lindex $from_driver $cell]
+    if {$steps < 0} {
+      utl::error FLW 128 "no way round the partitions from [$net getName]'s driver to [$iterm getName]"
+    }
+    lappend loads [list $iterm $cell $steps]
+    if {$steps > $farthest_steps} {
+      set farthest_steps $steps
+      set farthest $cell
+    }
+  }
+  if {$farthest_steps * $step <= [um $clock_reach]} {
+    return NULL
+  }
+  set way [branch_grid_path $grid $from_driver $farthest]
+  lassign [lindex $way [expr {[llength $way] / 2}]] x y
+  set from_repeater [branch_grid_distances $grid [branch_grid_cell $grid $x $y]]
+  set repeater_net [new_clock_net $name]
+  set repeater [new_clock_buffer $master $name $net $repeater_net $x $y]
+  set moved 0
+  foreach load $loads {
+    lassign $load iterm cell steps
+    if {[lindex $from_repeater $cell] >= 0 && [lindex $from_repeater $cell] < $steps} {
+      $iterm disconnect
+      $iterm connect $repeater_net
+      incr moved
+    }
+  }
+  utl::info FLW 129 [format "%s: repeater %s at (%.1f, %.1f) um for %d of %d loads, farthest %.0f um round the partitions" \
+    [$net getName] $name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $moved [llength $loads] \
+    [ord::dbu_to_microns [expr {$farthest_steps * $step}]]]
+  # Either net is cut again while it reaches too far; each cut takes the
+  # farthest load off a net, so the cuts end.
+  far_load_repeater $repeater_net $master ${name}_1 $grid
+  far_load_repeater $net $master ${name}_0 $grid
+  return $repeater
 }
 
 proc build_clock_tree {} {
@@ -466,6 +539,15 @@ proc build_clock_tree {} {
     incr index
   }
 
+  # A gate's strong buffer with a group beyond clock_reach gets a repeater.
+  source $::flow_dir/common/clock_branches.tcl
+  set grid [branch_grid [um 10]]
+  foreach gate $gate_taps {
+    set inst [[lindex [dict get $gate pins] 0] getInst]
+    set driver $gate_driver($inst)
+    far_load_repeater [output_net $driver] $trunk_master [$driver getName]_repeater $grid
+  }
+
   # LEAF TREES
   # The fabric clock's nets are listed with the taps. Each fabric clock
   # gate, like the main clock's, drives one strong buffer beside it: in the
@@ -559,8 +641,6 @@ proc build_clock_tree {} {
   # A leaf buffer more than 200 um from its registers' centre moves halfway
   # there along the way round the partitions, with its dummy loads, so that
   # the wire is shared between its input net and its own.
-  source $::flow_dir/common/clock_branches.tcl
-  set grid [branch_grid [um 10]]
   set moved 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} {
@@ -609,6 +689,24 @@ proc build_clock_tree {} {
     incr moved
   }
   utl::info FLW 76 "$moved far leaf buffers moved towards their registers"
+
+  # A net of the leaf trees with a load beyond clock_reach, such as a leaf
+  # buffer that the tree builder gave two clock gates 1 mm apart, gets a
+  # repeater.
+  set repeaters 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set output [$net getFirstOutput]
+    if {$output eq "NULL" || ![string match clkbuf_* [[$output getInst] getName]]} {
+      continue
+    }
+    if {[far_load_repeater $net sg13g2_buf_8 [[$output getInst] getName]_repeater $grid] ne "NULL"} {
+      incr repeaters
+    }
+  }
+  utl::info FLW 130 "$repeaters leaf-tree nets cut by a repeater"
 
   # BALANCE
   # Every group is brought to the latest middle latency at the slow corner,
