@@ -706,7 +706,16 @@ main clock is therefore built by its own script, from objects found by query:
   with its dummy loads. The tree builder clusters the sparse ``hclk`` sinks of
   the north strip and both columns without regard to the partitions, and
   left leaf buffers of the fabric tree up to 800 um from their registers;
-* delay cells (``sg13g2_buf_2``, about 0.12 ns each at the slow corner) go
+* a gate's strong buffer, and a leaf-tree net, with a load further than
+  800 um from its driver on the way round the partitions gets an
+  ``sg13g2_buf_16`` (``sg13g2_buf_8`` on a leaf-tree net) halfway to its
+  farthest load, which takes every load nearer to it than to the driver,
+  and both nets are cut again while they reach too far. In the second
+  release 1.1 build a gate's buffer drove 1.3 mm of wire to four delay
+  chains and a fabric leaf buffer drove a clock gate 1.0 mm away, and those
+  inputs read 158 to 168 ps at the typical corner;
+* delay cells (``sg13g2_buf_2``, about 0.12 ns each at the slow corner,
+  the first of each chain an ``sg13g2_buf_8`` for its antenna gate area) go
   ahead of each tap and each partition's pin buffer, until the middle latency
   of every group at the slow corner equals the latest group's, to within
   half a cell. A partition's group runs from its pin arrival plus the earliest
@@ -1015,20 +1024,15 @@ Antennas. The global-route stage puts a diode beside each partition input
 and each gate that a partition output drives, and repairs antennas on the
 global routes before the trunks are routed in detail on Metal4 and Metal5;
 the route and ECO stages repair antennas after each detailed route, with
-the trunk nets held special so that the repair leaves their wires alone. A
-trunk wire that reaches a gate on Metal4 alone is therefore not repaired
-in the chain yet. A stage written for it (``make antenna-LEVEL``, not yet
-between the ECO stage and the finish) gives the gate a diode in the
-nearest free gap under the net's own Metal4 guide, where the wire that
-breaks the rule runs, and routes the net again, alone, inside its own
-guides on the trunk layers; a trunk net that the router reports against it
-is routed again with it, and a signal or leaf net in the way loses its wire
-and is routed again on its own layers round the repaired trunk. It stops if
-an input stays over the rule, a trunk net is left without wire, or a
-routing violation remains, and with nothing to repair the ECO database
-passes through unchanged. On the second release build's top it left
-routing violations around the diode, or, routed clean, joined the diode to
-the net away from the gate's Metal4 run.
+the trunk nets held special so that the repair leaves their wires alone.
+No repair therefore reaches a trunk wire, so every input on a trunk net is
+sized to carry the Metal4 that the column and strip trunks can hang on it:
+the trunk buffers are ``sg13g2_buf_16`` (gate area 1.451 um2), the taps and
+the delay chains' first cells ``sg13g2_buf_8`` (0.725 um2), which take up
+to about 700 um of Metal4 at the rule's ratio of 200. Only a chain's later
+cells, beside their first, are ``sg13g2_buf_2``. The antenna repair holds
+the gates it protects in place and leaves them PLACED, so the global-route
+stage gives every cell back the placement status it had before the repair.
 
 Spare cells and metal-only ECOs
 ===============================

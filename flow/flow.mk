@@ -113,7 +113,7 @@ thp_top_GDS        := $(STDCELL_GDS) $(BUILD_DIR)/thp_partition/6_final.gds
 
 # $(call routed_stages,LEVEL)
 define routed_stages
-.PHONY: cts-$(1) grt-$(1) route-$(1) eco-$(1) antenna-$(1) finish-$(1) gds-$(1)
+.PHONY: cts-$(1) grt-$(1) route-$(1) eco-$(1) finish-$(1) gds-$(1)
 
 cts-$(1): place-$(1)
 	STAGE_LOG=$$($(1)_BUILD)/logs/6_1_cts.log $(RUN_STAGE) $$($(1)_BUILD)/6_1_cts.odb \
@@ -138,19 +138,6 @@ eco-$(1): route-$(1)
 	  $$($(1)_INPUTS) $(ROUTE_SCRIPTS) $$($(1)_BUILD)/6_3_route.odb $(FLOW_DIR)/common/eco.tcl \
 	  $(FLOW_DIR)/common/route_checks.tcl -- \
 	  $(call openroad_stage,$(1),$(FLOW_DIR)/common/eco.tcl)
-
-# Trunk inputs over the antenna rule get a diode, and their nets are routed
-# again on the trunk layers; with none, the ECO database passes through.
-# Not yet in the chain: on the second release build's top the stage left
-# routing violations around its diode (FLW-0035), or, with its second pass
-# in a session of its own, routed clean with the diode joined to the net
-# away from the gate's Metal4 run, so the finish still reads the ECO
-# database.
-antenna-$(1): eco-$(1)
-	STAGE_LOG=$$($(1)_BUILD)/logs/6_4_antenna.log $(RUN_STAGE) $$($(1)_BUILD)/6_4_antenna.odb \
-	  $$($(1)_INPUTS) $(ROUTE_SCRIPTS) $$($(1)_BUILD)/6_4_eco.odb $(FLOW_DIR)/common/antennas.tcl \
-	  $(FLOW_DIR)/common/route_checks.tcl -- \
-	  $(call openroad_stage,$(1),$(FLOW_DIR)/common/antennas.tcl)
 
 finish-$(1): eco-$(1)
 	STAGE_LOG=$$($(1)_BUILD)/logs/6_5_finish.log $(RUN_STAGE) $$($(1)_BUILD)/6_final.odb \
