@@ -620,20 +620,19 @@ sign-off's antenna check and two project checks.
        and ECO stages hold trunk nets special while they repair antennas.
        Nothing repairs a trunk wire that reaches a gate on Metal4 alone.
      - serious
-     - The second release build's top failed sign-off's antenna check on
-       ``gated_clock_1_net``: about 130 um of Metal4 hangs on a delay
-       buffer's input (ratio 294, rule 200). Not fixed. A stage written
-       for it (``make antenna-LEVEL``) gives each such input a diode under
-       the net's own Metal4 guide and routes the net again on the trunk
-       layers, then the nets in its way on their own layers. On the
-       build's top it left 5 routing violations at the diode's via stack
-       after the trunk-layer pass and 65 after the second pass, and with
-       the second pass in a session of its own it routed clean but the
-       gate still read 294: the router joined the diode to the net away
-       from the gate's Metal4 run. It is not in the chain; every variant
-       tried is in the record. Its failure lines have no damaged-input
-       test yet.
-     - sign-off antenna check, record Release 1.1, second release build
+     - Fixed. The second release build's top failed sign-off's antenna
+       check on ``gated_clock_1_net``: 310 um of Metal4 hung on the first
+       ``sg13g2_buf_2`` of a delay chain (ratio 294, rule 200). Every input
+       on a trunk net is now sized for the Metal4 it can carry: the delay
+       chains start on an ``sg13g2_buf_8`` (3.4 times the gate area), as the
+       taps do; the trunk buffers are ``sg13g2_buf_16``. In the third build
+       the largest Metal4 ratio of any trunk input after the global-route
+       stage is 100.5 (check_antennas on each of 1,143 trunk nets, on a
+       scratch run of the same placement), and sign-off's antenna check
+       passes the top. A repair stage that gave such an input a diode and
+       routed its net again never got the diode onto the gate's Metal4 run
+       (record Release 1.1, second release build) and was removed.
+     - sign-off antenna check, record Release 1.1, third release build
    * - ay
      - The north-west corner of ``u_partition0`` is the only way between
        the north strip and the west column. Every net between the two, and
@@ -654,10 +653,13 @@ sign-off's antenna check and two project checks.
        spare-distance check requires every spare fixed, but a later stage
        can change a spare's placement status.
      - minor
-     - Not fixed. ``spare_23_flop_1``, an ``hclk`` spare flop whose clock
-       pin was the worst of case aw, is FIRM after the clock-tree stage and
-       PLACED from the global-route stage on, at the same location, and
-       ``make spare-distance-thp_top`` fails on it. The step that changes it
-       was not found.
-     - ``make spare-distance-thp_top``, record Release 1.1, second release
+     - Fixed. The global-route stage's antenna repair holds each gate that
+       it protects in place while it legalises the diodes and then leaves
+       that gate PLACED: ``spare_23_flop_1``, whose clock pin got the diode
+       ``ANTENNA_84``, came out PLACED in the second release build. The
+       stage now gives every cell back the status it had before the repair
+       (``FLW-0048``: 1 cell at the top, none in the partition, whose
+       global-route database stayed byte-identical), and
+       ``make spare-distance-thp_top`` passes on the third build.
+     - ``make spare-distance-thp_top``, record Release 1.1, third release
        build

@@ -19,16 +19,16 @@ thp_top,bench_latency_cycles,22
 thp_top,bench_throughput_mtps,117.509
 thp_top,bench_workload_end_ns,543929
 thp_top,bench_workload_start_ns,473475
-thp_top,cell_area_um2,423125
+thp_top,cell_area_um2,432103
 thp_top,core_area_um2,8.30251e+06
 thp_top,die_area_um2,8.43346e+06
-thp_top,excepted_endpoints,3658
+thp_top,excepted_endpoints,3652
 thp_top,exceptions,27
-thp_top,hold_slack_ns,0.015771
+thp_top,hold_slack_ns,0.039479
 thp_top,max_delays_ns,58.51
 thp_top,period_ns,8.51
-thp_top,power_mw,162.733
-thp_top,setup_slack_ns,0.158487
+thp_top,power_mw,165.64
+thp_top,setup_slack_ns,0.03976
 thp_top,synth_cells,16540
-thp_top,timed_endpoints,14058
-thp_top,wire_length_um,2.57315e+06
+thp_top,timed_endpoints,14055
+thp_top,wire_length_um,2.63514e+06
