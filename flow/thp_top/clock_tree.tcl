@@ -757,10 +757,11 @@ proc build_clock_tree {} {
   # PARTITION TRIM
   # Each partition's registers span 0.45 ns of their own, so the four
   # partitions must meet more closely than half a delay cell. They are
-  # brought to the latest of them: first by one more delay cell where that
-  # comes nearer, then by the size of the partition's pin buffer. The pin
-  # buffer drives a single input 20 um away, so even the smallest keeps the
-  # pin's slew low.
+  # brought to the latest of them by one more delay cell where that comes
+  # nearer. The pin buffer stays an sg13g2_buf_16: it drives the partition's
+  # own clock wire to its root buffer, which the abstract hides, and trimmed
+  # down to an sg13g2_buf_8 in the third release 1.1 build it left 154 ps
+  # at that root buffer's input at the typical corner, against 150 ps.
   set partition_groups {}
   foreach group $groups driver $drivers {
     if {[dict get $group kind] eq "partition"} {
@@ -776,20 +777,9 @@ proc build_clock_tree {} {
   }
   set middles [partition_middles $partition_groups]
   set reference [tcl::mathfunc::max {*}$middles]
-  foreach {group driver} $partition_groups {
-    set best ""
-    foreach master {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2} {
-      $driver swapMaster [[ord::get_db] findMaster $master]
-      lassign [group_window $group [register_arrivals] 0] early late
-      set error [expr {abs(($early + $late) / 2.0 - $reference)}]
-      if {$best eq "" || $error < $best_error} {
-        set best $master
-        set best_error $error
-      }
-    }
-    $driver swapMaster [[ord::get_db] findMaster $best]
+  foreach {group driver} $partition_groups middle $middles {
     utl::info FLW 69 [format "%s pin buffer %s, %.3f ns from the latest partition" \
-      [dict get $group name] $best $best_error]
+      [dict get $group name] [[$driver getMaster] getName] [expr {$reference - $middle}]]
   }
 
   # REPORT
