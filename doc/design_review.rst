@@ -21,7 +21,8 @@ at the top now drives, added in the same build. Cases ap to av come from a
 review of the top's spare grid by region and of the long-branch rule for a
 clock gate, both changed before the release build of release 1.1. Cases aw
 to az come from the second release build of release 1.1, whose top failed
-sign-off's antenna check and two project checks.
+sign-off's antenna check and two project checks, and case ba from its
+third release build, whose clock script failed at one pin.
 
 .. list-table::
    :header-rows: 1
@@ -600,20 +601,22 @@ sign-off's antenna check and two project checks.
        ``hclk`` registers, and the tree builder clusters sparse sinks
        without regard to the partitions between them.
      - serious
-     - Partly fixed. On the top placed with the new clocks the tree
-       builder left ``hclk`` leaf buffers up to 800 um from their
-       registers, and their clock pins read 175 to 315 ps at the typical
-       corner on global-route parasitics (``spare_23_flop_1`` the worst).
-       The top's clock-tree stage now moves a leaf buffer that stands over
-       200 um from its registers' centre halfway there along the way round
-       the partitions (29 buffers), after which the worst ``hclk`` pin
-       read 164 ps on the same measure. Routed, sign-off's clock-pin slew
-       reads 93.8 ps at the top (149.8 ps in release 1.1), but the clock
-       script still finds one ``hclk`` tree pin at 168 ps, the input of
-       the AHB count clock gate, and two ``clk`` delay-chain inputs at
-       167 ps. Open.
-     - sign-off clock slew, ``make clock-tree``, record Release 1.1,
-       second release build
+     - Fixed. On the top placed with the new clocks the tree builder left
+       ``hclk`` leaf buffers up to 800 um from their registers, and their
+       clock pins read 175 to 315 ps at the typical corner on global-route
+       parasitics (``spare_23_flop_1`` the worst). The top's clock-tree
+       stage moves a leaf buffer that stands over 200 um from its
+       registers' centre halfway there along the way round the partitions
+       (29 buffers); in the second release build the clock script still
+       found the AHB count clock gate's input at 168 ps, behind a leaf
+       buffer 1.0 mm away, and two delay-chain inputs at 158 and 167 ps,
+       behind a gate's buffer that drove 1.3 mm of wire. The stage now
+       cuts any gate buffer's or leaf-tree net whose load lies over 800 um
+       away round the partitions with repeaters (seven in the third build);
+       the ``hclk`` tree's worst pin reads 111 ps and no delay-chain input
+       is over the bar. The third build's one pin over it is case ba.
+     - ``make clock-tree``, record Release 1.1, second and third release
+       builds
    * - ax
      - A trunk net is routed in detail in the global-route stage, after that
        stage's antenna repair, which sees only global routes, and the route
@@ -643,11 +646,17 @@ sign-off's antenna check and two project checks.
        top's detailed route took 107 minutes (26 in release 1.1) and all
        50 violations left after its fifth iteration lay within 25 um of the
        corner; the ECO stage's reroutes took most of its 115 minutes there.
-       A density limit over the corner, or ``hclk`` for the column's spare
-       flops from a branch that does not come from the north strip, are the
-       candidates.
+       In the third release build, with the clock repeaters of case aw, the
+       route took 57 minutes and the ECO stage 62, still with 48 violations
+       left after the seventh iteration. A keep-out of 40 um round the
+       corner, in the column and in the strip, was tried on a scratch run
+       of the same placement: the global route took 34 minutes (25 without)
+       and then stopped in its first repair reroute on ``GRT-0183`` (heap
+       underflow in 3D maze routing) on a delay-chain clock net, so it was
+       not taken. ``hclk`` for the column's spare flops from a branch that
+       does not come from the north strip remains the other candidate.
      - record Release 1.1, second release build (section Where the router
-       stuck)
+       stuck), third release build
    * - az
      - Spare cells are placed FIRM before the design's cells and the
        spare-distance check requires every spare fixed, but a later stage
@@ -663,3 +672,18 @@ sign-off's antenna check and two project checks.
        ``make spare-distance-thp_top`` passes on the third build.
      - ``make spare-distance-thp_top``, record Release 1.1, third release
        build
+   * - ba
+     - The top's clock-tree stage trims each partition to the latest one by
+       sizing its pin buffer down, on the ground that the buffer drives one
+       input 20 um away. The input is the partition's ``clk`` pin, behind
+       which the partition's own wire runs to its root buffer, and the
+       abstract hides that wire.
+     - medium
+     - Fixed in 8035a89, not yet built. In the third release build the trim
+       chose ``sg13g2_buf_8`` for ``u_partition1`` and the clock script read
+       154 ps at ``u_partition1/clkbuf_0_clk/A`` at the typical corner
+       (145 ps in the second build, with two buffers trimmed so). The pin
+       buffers now stay ``sg13g2_buf_16`` and the trim is by delay cells
+       alone: on the same placement every partition meets the latest one
+       within 0.031 ns at the slow corner (0.011 ns with the size trim).
+     - ``make clock-tree``, record Release 1.1, third release build

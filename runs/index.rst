@@ -338,6 +338,33 @@ routing overflow where a trial was run. DRC is not run before routing.
      - 0
      - 0
      - 430,223 (routed)
+   * - Release 1.1, third release build (the second build's partition databases)
+     - thp_partition
+     - sign-off, SIGNOFF PASS
+     - +0.099
+     - 0
+     - +0.034
+     - 0
+     - 0
+     - 383,404
+   * - Release 1.1, third release build
+     - thp_top
+     - sign-off, SIGNOFF PASS (--release, record renewed); clock script fails at one pin
+     - +0.040
+     - 0
+     - +0.039
+     - 0
+     - 0
+     - 432,103 (routed)
+   * - Release 1.1, third release build: corner keep-out on the same placement (scratch)
+     - thp_top
+     - global route (stopped: GRT-0183)
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - 
 
 The release build of release 1.1, as routed: the partition, and the top
 with its four partitions (record Release 1.1).
@@ -352,3 +379,9 @@ top with its four partitions (record Release 1.1, second release build).
 .. image:: images/partition_release_1_1_second_final.png
 
 .. image:: images/top_release_1_1_second_final.png
+
+The third release build of release 1.1, as routed: the top with its four
+partitions (record Release 1.1, third release build). Its partition is the
+second build's, byte for byte.
+
+.. image:: images/top_release_1_1_third_final.png
