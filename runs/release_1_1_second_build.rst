@@ -293,7 +293,9 @@ Repair stage for the trunk antenna, not yet in the chain
 A stage written for it sits between the ECO stage and the finish
 (``make antenna-LEVEL``, ``6_4_antenna.odb``; c415c2f put it in the chain,
 c0e10fa changed its second pass, and the commit after took it out of the
-chain again, so that the finish reads the ECO database as before). It reads the ECO
+chain again, so that the finish reads the ECO database as before; 62244c3
+removed it, once the third release build's trunk inputs were sized for
+their Metal4, record Release 1.1, third release build). It reads the ECO
 database and finds each trunk input over the rule. The gate gets a diode
 in the nearest gap free of cells under the net's own Metal4 guide over
 that pin, where the wire that breaks the rule runs (a gap under no other

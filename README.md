@@ -11,7 +11,7 @@ coefficients in five 512x64 SRAMs. The top level (`thp_top`) holds the
 distributor, the merge, the power monitor and an AHB-Lite slave through which
 firmware writes coefficients in service. The process is IHP SG13G2.
 
-![Routed top level with four partitions, release 1.1](runs/images/top_release_1_1_final.png)
+![Routed top level with four partitions, release 1.1 third release build](runs/images/top_release_1_1_third_final.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the integration notes in `doc/integration.rst` and the
