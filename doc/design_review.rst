@@ -21,8 +21,10 @@ at the top now drives, added in the same build. Cases ap to av come from a
 review of the top's spare grid by region and of the long-branch rule for a
 clock gate, both changed before the release build of release 1.1. Cases aw
 to az come from the second release build of release 1.1, whose top failed
-sign-off's antenna check and two project checks, and case ba from its
-third release build, whose clock script failed at one pin.
+sign-off's antenna check and two project checks, case ba from its
+third release build, whose clock script failed at one pin, and case bb
+from a stricter reading of the kit's antenna deck on the partition's
+layout.
 
 .. list-table::
    :header-rows: 1
@@ -648,15 +650,17 @@ third release build, whose clock script failed at one pin.
        corner; the ECO stage's reroutes took most of its 115 minutes there.
        In the third release build, with the clock repeaters of case aw, the
        route took 57 minutes and the ECO stage 62, still with 48 violations
-       left after the seventh iteration. A keep-out of 40 um round the
-       corner, in the column and in the strip, was tried on a scratch run
-       of the same placement: the global route took 34 minutes (25 without)
+       left after the seventh iteration; in the fourth, 42 and 31 minutes
+       with 25 left (where they lay was not recorded). A keep-out of 40 um
+       round the corner, in the column and in the strip, was tried on a
+       scratch run of the same placement: the global route took 34
+       minutes (25 without)
        and then stopped in its first repair reroute on ``GRT-0183`` (heap
        underflow in 3D maze routing) on a delay-chain clock net, so it was
        not taken. ``hclk`` for the column's spare flops from a branch that
        does not come from the north strip remains the other candidate.
      - record Release 1.1, second release build (section Where the router
-       stuck), third release build
+       stuck), third and fourth release builds
    * - az
      - Spare cells are placed FIRM before the design's cells and the
        spare-distance check requires every spare fixed, but a later stage
@@ -679,11 +683,38 @@ third release build, whose clock script failed at one pin.
        which the partition's own wire runs to its root buffer, and the
        abstract hides that wire.
      - medium
-     - Fixed in 8035a89, not yet built. In the third release build the trim
-       chose ``sg13g2_buf_8`` for ``u_partition1`` and the clock script read
+     - Fixed in 8035a89. In the third release build the trim chose
+       ``sg13g2_buf_8`` for ``u_partition1`` and the clock script read
        154 ps at ``u_partition1/clkbuf_0_clk/A`` at the typical corner
        (145 ps in the second build, with two buffers trimmed so). The pin
        buffers now stay ``sg13g2_buf_16`` and the trim is by delay cells
-       alone: on the same placement every partition meets the latest one
-       within 0.031 ns at the slow corner (0.011 ns with the size trim).
-     - ``make clock-tree``, record Release 1.1, third release build
+       alone: every partition meets the latest one within 0.031 ns at the
+       slow corner (0.011 ns with the size trim). In the fourth release
+       build that pin reads 116 ps and the worst pin of the tree 130 ps.
+     - ``make clock-tree``, record Release 1.1, third and fourth release
+       builds
+   * - bb
+     - The flow's antenna repair and check take an SRAM input's gate area
+       from the SRAM's LEF and leave out the macro's own metal on the pin
+       (its ANTENNAPARTIALMETALAREA, up to 14 um2 or 70 ratio points). A
+       long route on the pin's layer, whose driver joins only through the
+       layer above, can then break the rule at that layer's etch unseen.
+     - serious (manufacturing)
+     - Not fixed. SRAM0's address and write-enable drivers stand east of
+       the partition's north-west keep-out, and five of their nets cross it
+       in one vertical run of 178 to 192 um on the pin's layer. A copy of
+       the kit's deck that counts at each layer only the diffusion joined
+       at or below it reads 255.8, 238.1 and 240.5 on Metal2
+       (``A_ADDR[7]``, ``A_ADDR[0]``, ``A_ADDR[4]``) and 207.8 and 201.9 on
+       Metal4 (``A_ADDR[3]``, ``A_WEN``), against 200, where OpenROAD reads
+       192.75 at most. The kit's deck and sign-off's antenna check pass
+       them, since they take the driver as protection at every layer. The
+       other SRAMs' pins read 169 at most. On a copy of the GDS alone, five
+       ``sg13g2_antennanp`` in the keep-out, each joined on its wire's own
+       layer, cleared the stricter deck. The fix for the next build: the
+       flow reads a run-time copy of the SRAM's LEF in which each pin's gate
+       area is lowered by its macro metal divided by 200, so that its check flags
+       exactly the pins whose wire and macro metal together break the rule,
+       and the repair joins each diode on the flagged layer.
+     - stricter antenna deck on the partition's GDS, record Release 1.1,
+       fourth release build

@@ -365,6 +365,24 @@ routing overflow where a trial was run. DRC is not run before routing.
      - 
      - not run
      - 
+   * - Release 1.1, fourth release build (the third build's partition databases)
+     - thp_partition
+     - sign-off, SIGNOFF PASS (--release)
+     - +0.099
+     - 0
+     - +0.034
+     - 0
+     - 0
+     - 383,404
+   * - Release 1.1, fourth release build
+     - thp_top
+     - sign-off, SIGNOFF PASS (--release); every project check passes
+     - +0.015
+     - 0
+     - +0.028
+     - 0
+     - 0
+     - 431,838 (routed)
 
 The release build of release 1.1, as routed: the partition, and the top
 with its four partitions (record Release 1.1).
@@ -385,3 +403,9 @@ partitions (record Release 1.1, third release build). Its partition is the
 second build's, byte for byte.
 
 .. image:: images/top_release_1_1_third_final.png
+
+The fourth release build of release 1.1, as routed: the top with its four
+partitions (record Release 1.1, fourth release build). Its partition is the
+third build's, byte for byte.
+
+.. image:: images/top_release_1_1_fourth_final.png

@@ -11,7 +11,7 @@ coefficients in five 512x64 SRAMs. The top level (`thp_top`) holds the
 distributor, the merge, the power monitor and an AHB-Lite slave through which
 firmware writes coefficients in service. The process is IHP SG13G2.
 
-![Routed top level with four partitions, release 1.1 third release build](runs/images/top_release_1_1_third_final.png)
+![Routed top level with four partitions, release 1.1 fourth release build](runs/images/top_release_1_1_fourth_final.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the integration notes in `doc/integration.rst` and the
@@ -19,37 +19,25 @@ review of the plan in `doc/design_review.rst`.
 
 ## Status
 
-Release 1.1 is not signed off yet. Its third release build
-(`runs/release_1_1_third_build.rst`) passes the sign-off command at both
-levels, `signoff run --release` at both levels, the hand-off checks and
-every project check but the clock script, which reads 154 ps at one pin
-over its 150 ps bar:
+Release 1.1 is signed off. Its fourth release build
+(`runs/release_1_1_fourth_build.rst`), `make signoff` in a fresh clone at
+8a7070d with `build/` empty and 8 threads, gives SIGNOFF PASS at both
+levels and passes every project check; `signoff run --release` passes at
+both levels, and the hand-off checks pass. signoff/pending is empty.
 
-- `make signoff` in a fresh clone at f05fcf5, 8 threads. The partition:
-  SIGNOFF PASS (30 checks), the second build's databases byte for byte.
-  The top: 30 checks passed; its antenna check failed only on the pending
-  row `thp_top:antenna`, under which nothing failed any more. With that row
-  removed and the record renewed (658f3d9), `signoff run --release` on the
-  same databases gave SIGNOFF PASS for the top (31 checks), as it had for
-  the partition (30).
-- The top: setup +0.040 ns, hold +0.039 ns, clock-pin slew 117.0 ps, port
-  skew 0.335 ns, IR drop 0.398%, 165.6 mW. Its trunk inputs carry their
-  Metal4 (largest ratio 100.5 after global routing, 294 before, design
-  review case ax), its spare flop stays fixed (case az), and its route
-  and ECO stages took 57 and 62 minutes (107 and 115 before).
-- `make clock-tree` fails at one pin: 154 ps at the typical corner at
-  `u_partition1/clkbuf_0_clk/A`, the partition's root buffer input, behind
-  a pin buffer that the top's trim had sized down to `sg13g2_buf_8`. The
-  three pins of the second build (158 to 168 ps) now pass: the `hclk` tree
-  reads 111 ps at most. Every other project check passes; flat timing:
-  setup +0.040 ns, hold +0.039 ns, boundary +1.692 and +0.225 ns.
+- The partition: SIGNOFF PASS (30 checks), the third build's databases
+  byte for byte. Setup +0.099 ns, hold +0.034 ns.
+- The top: SIGNOFF PASS (31 checks) against the recorded figures. Setup
+  +0.015 ns (the AHB output `ahb_hrdata[19]`), hold +0.028 ns, clock-pin
+  slew 120.3 ps, port skew 0.339 ns, IR drop 0.399%, 165.6 mW.
+- `make clock-tree` passes: the worst tree pin reads 130 ps at the typical
+  corner, and `u_partition1/clkbuf_0_clk/A`, 154 ps in the third build,
+  116 ps, now that every partition pin buffer stays `sg13g2_buf_16`
+  (design review case ba). Flat timing: setup +0.015 ns, hold +0.028 ns.
 
-8035a89 keeps the partitions' pin buffers at `sg13g2_buf_16` and trims by
-delay cells alone (on the same placement every partition meets the latest
-one within 0.031 ns). It changes the top's clock-tree stage, so
-`make signoff` at the head of `main` builds a fourth release build, whose
-top runs from the clock tree on; that build is not yet complete, and no
-figure here comes from it.
+The top's setup margin at sign-off is thin (Open, below), and a stricter
+reading of the kit's antenna deck finds five SRAM0 inputs in the partition
+over the rule, which the sign-off command and the flow pass (Open, case bb).
 
 Closed in release 1.1:
 
@@ -89,14 +77,14 @@ Closed in release 1.1:
   corner's mean clock arrival at the slow corner too. Sign-off read
   +1.571 ns there.
 - `scan_enable` and the test-mode capture paths are timed at both levels
-  and flat at the 40 ns period (`make scan-timing`). In the third release
+  and flat at the 40 ns period (`make scan-timing`). In the fourth release
   build every scan-enable and clock-gate test-enable pin of the design is
-  reached, with at least +19.550 ns of setup and +0.424 ns of hold for
-  `scan_enable`, and the capture paths hold by +0.034 ns. The spares' pins are tied and on no
-  chain, and are counted apart.
+  reached, with at least +19.322 ns of setup and +0.424 ns of hold for
+  `scan_enable`, and the capture paths hold by +0.028 ns. The spares'
+  pins are tied and on no chain, and are counted apart.
 - The partition's worst path of release 1.0, SRAM0's read into its capture
-  register, widened its margin to +0.453 ns at sign-off in the third release
-  build (+0.094 ns in release 1.0).
+  register, widened its margin to +0.453 ns at sign-off in the third and
+  fourth release builds (+0.094 ns in release 1.0).
   No cluster lies within 35.12 um of an SRAM's pin edge.
 - What no run analyses is stated below and in the integration notes, with
   an own estimate of average current density in the supply straps, their
@@ -111,40 +99,48 @@ Closed in release 1.1:
 - The global-route report reads the SDC again with its parasitics, as the
   route stage's entry check does (+0.052 ns at the third build's top,
   where the second build's report read -0.126 ns).
+- Clock-tree slew. In release 1.1 each partition's long-branch copies
+  read 224 to 236 ps at the typical corner and the top's `hclk` root
+  buffer input 156 ps, against 150 ps. The partition met the bar from its
+  second build, the top's gate buffers and leaf nets that reach over
+  800 um got repeaters in the third (case aw), and the partitions' pin
+  buffers stay `sg13g2_buf_16` in the fourth (case ba): the worst tree pin
+  reads 130 ps.
 
 Open:
 
-- Clock-tree slew. In release 1.1 each partition's long-branch copies
-  read 224 to 236 ps at the typical corner and the top's `hclk` root
-  buffer input 156 ps; the bar is 150 ps. The partition meets the bar
-  since its second build, and the top's three pins of that build since
-  its third (gate buffers and leaf nets that reach over 800 um now get
-  repeaters, design review case aw). The third build misses it at one
-  other pin, a partition's root buffer input, by 4 ps (Status, above);
-  8035a89 holds the fix, whose build is not complete.
+- Antennas on SRAM0's inputs in the partition (design review case bb). A
+  copy of the kit's antenna deck that counts, at each layer, only the
+  diffusion joined at or below it reads 255.8, 238.1 and 240.5 on Metal2
+  at `A_ADDR[7]`, `A_ADDR[0]` and `A_ADDR[4]`, and 207.8 and 201.9 on
+  Metal4 at `A_ADDR[3]` and `A_WEN`, against 200 (the kit's guidance lets
+  220 stand). Their drivers stand east of the north-west keep-out, and
+  each net crosses it in one run of 178 to 192 um on the pin's layer. The
+  kit's deck and the sign-off command pass them, since they count the
+  driver at every layer, and the flow's check leaves out the macro's own
+  metal on the pin. On a copy of the GDS, five diodes joined on each
+  wire's own layer cleared them; the flow change is not made
+  (`runs/release_1_1_fourth_build.rst`, section Stricter antenna deck on
+  SRAM0's pins). On the top's GDS the same deck reads the partition's
+  markers and three top gates at 200.4 to 201.7, within the 220 that the
+  kit's guidance lets stand.
+- The top's setup margin at sign-off is +0.015 ns in the fourth build, on
+  the AHB output `ahb_hrdata[19]` (+0.040 ns in the third, +0.149 ns in
+  the second). The flow's last ECO round read +0.112 ns on the same port:
+  its AHB budgets count from the mean `hclk` arrival and sign-off's from
+  the register nearest it, so the flow cannot see the last 0.1 ns.
 - The north-west corner of `u_partition0` (case ay) is still where the
-  top's router works longest: 48 violations were left after its seventh
-  iteration in the third build. A 40 um keep-out round the corner stopped
-  the global router on `GRT-0183` in a scratch run and was not taken.
-- The top's setup margin at sign-off is +0.040 ns in the third build
-  (`ahb_hready` to `u_ahb_registers.write_select[3]`), against +0.149 ns in
-  the second; the flow's last ECO round read -0.038 ns on `ahb_hrdata[14]`,
-  where its AHB budgets count from the mean `hclk` arrival and sign-off's
-  from the register nearest it.
-- The stricter antenna deck (the kit's deck counting, for each layer, only
-  diffusion joined at or below it) reads five gates inside SRAM0's layout
-  at 202 to 256 in the partition, on the SRAM's control pins, and two top
-  gates at 200.1 and 200.2; the sign-off command passes both levels there.
-  Which count is right for those SRAM pins is not settled.
-- The partition's worst setup path in the second and third builds is a multiplier
-  register at +0.099 ns (+0.265 ns, the SRAM0 read path, in release 1.1),
-  launched from a register at the end of a tree branch that wanders nine
-  buffers south-west under the gain SRAM. The SRAM0 read path widened to
-  +0.453 ns.
+  top's router works longest: 25 violations were left after its seventh
+  iteration in the fourth build (48 in the third). A 40 um keep-out round
+  the corner stopped the global router on `GRT-0183` in a scratch run and
+  was not taken.
+- The partition's worst setup path since its second build is a
+  multiplier register at +0.099 ns (+0.265 ns, the SRAM0 read path, in
+  release 1.1), launched from a register at the end of a tree branch that
+  wanders nine buffers south-west under the gain SRAM. The SRAM0 read
+  path widened to +0.453 ns.
 - Margins that a later change can use up: the top's spares are 2.96% of
   the logic cell area against a 3% bar, and its setup margin is above.
-  The top's clock-pin slew, 149.8 ps against sign-off's 150 ps in release
-  1.1, is 117.0 ps in the third build.
 - The partition's SDC keeps its port budgets at the register that
   `at_mean_arrival` names in the flow's sessions. The top's fixed-number
   form was tried: OpenSTA holds one input delay a port and edge, so the
@@ -152,10 +148,16 @@ Open:
   repair chased 0.8 ns of false hold on the coefficient port, and setup fell
   to -0.264 ns after global routing (`runs/partition_port_budgets.rst`).
   Exact budgets at every corner need one SDC mode per corner in the flow.
-- The mutant survivors of release 1.0 remain: in the partition's control
-  draw four survive the design's own bench (16 of 20, the bar 14), and at
-  the top two of 30. A probe found no test that can catch any of them
-  (`runs/release_1_0_second_build.rst`).
+- Mutant survivors. In the partition's control draw four survive the
+  design's own bench, which drives the partition through the top (16 of
+  20, the bar 14); the partition's own bench catches three of them. At the
+  top two of 30 survive. Read against the RTL, none can be caught by a
+  bench at its level: two show only on bus values that the top never
+  produces, one only on an output that the top leaves unread, one needs a
+  beat inside the write cycle that the protocol forbids, one sends a
+  sixth beat that no partition collects, and one needs over 4.29e9
+  counted events (`runs/release_1_1_fourth_build.rst`, section Mutant
+  survivors).
 
 ## RTL freeze
 
@@ -170,43 +172,42 @@ as a goal.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | at least 117.5 Mtone/s | 117.51 Mtone/s | partition and top sign-off (bench workload), release 1.1 third build, f05fcf5 |
-| west-to-east latency | at most 24 cycles, constant | 22 cycles for every tone | partition and top sign-off, release 1.1 third build, f05fcf5 |
-| partition setup, slow corner, max RC, 5% OCV | met at 8.51 ns | +0.099 ns (a multiplier register, `stage_sum_q[17]`; SRAM0's read +0.453 ns; +0.094 ns in release 1.0) | partition sign-off, release 1.1 third build, f05fcf5 |
-| partition hold, fast corner, min RC | met | +0.034 ns | partition sign-off, release 1.1 third build, f05fcf5 |
-| top setup and hold, partitions by their views | met | setup +0.040 ns (`ahb_hready` to `u_ahb_registers.write_select[3]`), hold +0.039 ns | top sign-off, release 1.1 third build, f05fcf5 |
-| flat setup and hold, both levels, sign-off's parasitics | met | setup +0.040 ns at slow, hold +0.039 ns at fast; across the partition boundary +1.692 ns and +0.225 ns | flat timing, release 1.1 third build, f05fcf5 |
-| scan enable and test-mode capture at 40 ns, per level and flat | met, 25% port budgets | scan enable: setup +19.550 ns, hold +0.424 ns, every scan-enable and clock-gate test-enable pin reached (spares, tied, counted apart); capture: setup +24.140 ns, hold +0.034 ns | scan timing script, release 1.1 third build, f05fcf5 |
-| main-clock insertion delay, flat | at most 5.1 ns | 3.192 ns slow, 1.992 typical, 1.364 fast | clock script, release 1.1 third build, f05fcf5 |
-| main-clock skew, flat | at most 0.6 ns | 0.446 ns slow, 0.233 typical, 0.138 fast; partition register skew 0.240 ns (sign-off) | clock script, partition sign-off, release 1.1 third build, f05fcf5 |
-| port skew at the port registers | sign-off's bar, 0.5 ns | partition 0.107 ns; top 0.335 ns | sign-off, release 1.1 third build, f05fcf5 |
-| clock-pin slew, typical corner | at most 150 ps | partition 104.8 ps; top 117.0 ps | sign-off, release 1.1 third build, f05fcf5 |
-| slew at every pin of the main-clock tree, typical corner (the clock script's own bar) | at most 150 ps | **fails** at one pin: 154 ps at `u_partition1/clkbuf_0_clk/A`, behind a pin buffer trimmed to `sg13g2_buf_8` (fix in 8035a89, not yet built); `hclk` tree 111 ps | clock script, release 1.1 third build, f05fcf5 |
-| static IR drop | 2% partition, 1% top | partition 0.150% (1.81 mV); top 0.398% (4.78 mV) | sign-off, feed points where the chip's straps cross, release 1.1 third build, f05fcf5 |
-| power, workload run | | partition 32.0 mW; top 165.6 mW with the four partitions | sign-off, release 1.1 third build, f05fcf5 |
-| average current density, supply straps, vias and main-clock wires | within the kit's DC limits (own estimate) | largest ratio 0.253 partition, 0.485 top | current-density script, release 1.1 third build, f05fcf5 |
-| partition standard-cell utilisation | 53%, within one 15.12 um step (51.29% to 54.83%) | 53.80% routed with the spares (383,404 um2 of cells) | utilisation script, release 1.1 third build, f05fcf5 |
-| spare cells, every register within 250 um of a cluster | at most 250 um | partition 187.7 um; top 241.7 um (`clk`), 241.5 um (`hclk`) | spare-distance script, release 1.1 third build, f05fcf5 |
-| spare area | 1% to 3% of the logic cell area | partition 1.92% (20 clusters, 5,879 um2); top 2.96% (30 clusters, 8,818 um2) | cell-count script, release 1.1 third build, f05fcf5 |
+| throughput | at least 117.5 Mtone/s | 117.51 Mtone/s | partition and top sign-off (bench workload), release 1.1 fourth build, 8a7070d |
+| west-to-east latency | at most 24 cycles, constant | 22 cycles for every tone | partition and top sign-off, release 1.1 fourth build, 8a7070d |
+| partition setup, slow corner, max RC, 5% OCV | met at 8.51 ns | +0.099 ns (a multiplier register, `stage_sum_q[17]`; SRAM0's read +0.453 ns; +0.094 ns in release 1.0) | partition sign-off, release 1.1 fourth build, 8a7070d |
+| partition hold, fast corner, min RC | met | +0.034 ns | partition sign-off, release 1.1 fourth build, 8a7070d |
+| top setup and hold, partitions by their views | met | setup +0.015 ns (`u_ahb_registers.power[105]` to `ahb_hrdata[19]`), hold +0.028 ns | top sign-off, release 1.1 fourth build, 8a7070d |
+| flat setup and hold, both levels, sign-off's parasitics | met | setup +0.015 ns at slow, hold +0.028 ns at fast; across the partition boundary +1.438 ns and +0.199 ns | flat timing, release 1.1 fourth build, 8a7070d |
+| scan enable and test-mode capture at 40 ns, per level and flat | met, 25% port budgets | scan enable: setup +19.322 ns, hold +0.424 ns, every scan-enable and clock-gate test-enable pin reached (spares, tied, counted apart); capture: setup +24.110 ns, hold +0.028 ns | scan timing script, release 1.1 fourth build, 8a7070d |
+| main-clock insertion delay, flat | at most 5.1 ns | 3.202 ns slow, 1.994 typical, 1.358 fast | clock script, release 1.1 fourth build, 8a7070d |
+| main-clock skew, flat | at most 0.6 ns | 0.459 ns slow, 0.235 typical, 0.132 fast; partition register skew 0.240 ns (sign-off) | clock script, partition sign-off, release 1.1 fourth build, 8a7070d |
+| port skew at the port registers | sign-off's bar, 0.5 ns | partition 0.107 ns; top 0.339 ns | sign-off, release 1.1 fourth build, 8a7070d |
+| clock-pin slew, typical corner | at most 150 ps | partition 104.8 ps; top 120.3 ps | sign-off, release 1.1 fourth build, 8a7070d |
+| slew at every pin of the main-clock tree, typical corner (the clock script's own bar) | at most 150 ps | 130 ps at `wire15781/A`; `hclk` tree 104 ps, `hclk` clock pins 120 ps | clock script, release 1.1 fourth build, 8a7070d |
+| static IR drop | 2% partition, 1% top | partition 0.150% (1.81 mV); top 0.399% (4.78 mV) | sign-off, feed points where the chip's straps cross, release 1.1 fourth build, 8a7070d |
+| power, workload run | | partition 32.0 mW; top 165.6 mW with the four partitions | sign-off, release 1.1 fourth build, 8a7070d |
+| average current density, supply straps, vias and main-clock wires | within the kit's DC limits (own estimate) | largest ratio 0.253 partition, 0.486 top | current-density script, release 1.1 fourth build, 8a7070d |
+| partition standard-cell utilisation | 53%, within one 15.12 um step (51.29% to 54.83%) | 53.80% routed with the spares (383,404 um2 of cells) | utilisation script, release 1.1 fourth build, 8a7070d |
+| spare cells, every register within 250 um of a cluster | at most 250 um | partition 187.7 um; top 241.7 um (`clk`), 241.5 um (`hclk`) | spare-distance script, release 1.1 fourth build, 8a7070d |
+| spare area | 1% to 3% of the logic cell area | partition 1.92% (20 clusters, 5,879 um2); top 2.96% (30 clusters, 8,818 um2) | cell-count script, release 1.1 fourth build, 8a7070d |
 | metal-only ECO stage | a neutral patch passes frozen, equiv, routing, DRC, LVS and slack; a resize fails frozen | neutral patch: frozen, equiv, routing, DRC, LVS and slack pass (DRC without its density rules); resize: frozen fails on `base_layers` | ECO stage qualification on release 1.1's top |
-| partition outline | about 1.6:1, die area goal 1,614,000 to 1,664,000 um2 | 1,617.6 x 1,013.04 um (1.60:1, 1,638,694 um2) | partition sign-off, release 1.1 third build, f05fcf5 |
-| top outline | partitions stacked north to south, die area goal 8,315,000 to 8,552,000 um2 | 1,950.24 x 4,324.32 um (8,433,462 um2) | top sign-off, release 1.1 third build, f05fcf5 |
+| partition outline | about 1.6:1, die area goal 1,614,000 to 1,664,000 um2 | 1,617.6 x 1,013.04 um (1.60:1, 1,638,694 um2) | partition sign-off, release 1.1 fourth build, 8a7070d |
+| top outline | partitions stacked north to south, die area goal 8,315,000 to 8,552,000 um2 | 1,950.24 x 4,324.32 um (8,433,462 um2) | top sign-off, release 1.1 fourth build, 8a7070d |
 | channels between partitions | at most 60 um | 30.24 um | top floorplan |
-| cells, partition | about 19,000 | 19,096 logic cells; 20,363 synthesised, 24,963 routed (360 spares) | release 1.1 third build, f05fcf5 |
-| cells, top | about 14,000 | 15,450 logic cells; 16,540 synthesised, 25,672 routed (540 spares) | release 1.1 third build, f05fcf5 |
-| cells, all levels | about 90,000 | 91,834 logic cells; 4 x 24,963 partition cells and 25,672 top cells routed | top sign-off, release 1.1 third build, f05fcf5 |
+| cells, partition | about 19,000 | 19,096 logic cells; 20,363 synthesised, 24,963 routed (360 spares) | release 1.1 fourth build, 8a7070d |
+| cells, top | about 14,000 | 15,450 logic cells; 16,540 synthesised, 25,647 routed (540 spares) | release 1.1 fourth build, 8a7070d |
+| cells, all levels | about 90,000 | 91,834 logic cells; 4 x 24,963 partition cells and 25,647 top cells routed | top sign-off, release 1.1 fourth build, 8a7070d |
 | SRAM macros | 20 | 20 | both levels |
-| line and branch coverage | 90% | 100% and 100% at both levels | sign-off, release 1.1 third build, f05fcf5 |
-| bench mutants, partition | 85% all, 70% control | 100% all, 95% control (19 of 20; 16 of 20 by the design's bench alone, which binds at a release) | partition sign-off, release 1.1 third build, f05fcf5 |
-| bench mutants, top | 85% all, 70% control | 28 of 30, 20 of 20 | top sign-off, release 1.1 third build, f05fcf5 |
-| DRC, LVS, antennas | clean | clean at both levels (the top with the partitions as black boxes, passed in their own run) | sign-off, release 1.1 third build, f05fcf5 |
-| rule reports | clean | clean at both levels | rule reports, release 1.1 third build, f05fcf5 |
-| scan shift through every chain | every bit | partition 4 x 583 flops, top 20 chains; no spare on a chain | scan shift script, release 1.1 third build, f05fcf5 |
+| line and branch coverage | 90% | 100% and 100% at both levels | sign-off, release 1.1 fourth build, 8a7070d |
+| bench mutants, partition | 85% all, 70% control | 100% all, 95% control (19 of 20; 16 of 20 by the design's bench alone, which binds at a release) | partition sign-off, release 1.1 fourth build, 8a7070d |
+| bench mutants, top | 85% all, 70% control | 28 of 30, 20 of 20 | top sign-off, release 1.1 fourth build, 8a7070d |
+| DRC, LVS, antennas | clean | clean at both levels (the top with the partitions as black boxes, passed in their own run) | sign-off, release 1.1 fourth build, 8a7070d |
+| rule reports | clean | clean at both levels | rule reports, release 1.1 fourth build, 8a7070d |
+| scan shift through every chain | every bit | partition 4 x 583 flops, top 20 chains; no spare on a chain | scan shift script, release 1.1 fourth build, 8a7070d |
 | four-state reset check | no unknown control output | pass (RTL, Icarus; run in CI and in the build) | four-state script |
 
-Every figure comes from release 1.1's third release build
-(`runs/release_1_1_third_build.rst`), whose databases a clean run at commit
-f05fcf5 gives (the top's sign-off record and pending list as at 658f3d9),
+Every figure comes from release 1.1's fourth release build
+(`runs/release_1_1_fourth_build.rst`), a clean run at commit 8a7070d,
 except the ECO stage's, which come from its qualification runs on the
 first release build (`runs/metal_eco_qualification.rst`), and the
 four-state check, which runs on the RTL. `runs/signoff.csv` holds the
@@ -224,19 +225,19 @@ parasitics of the last sign-off run of each level.
 | command | what it checks | result |
 |---|---|---|
 | `make four-state` | no control output of the top (and each partition's `line_valid`) is X or Z after reset, with X on every input during reset (Icarus, RTL) | pass (RTL, Icarus; run in CI) |
-| `make scan-shift-LEVEL` | a pattern of twice the longest chain through every chain of the final netlist, in shift mode (Verilator) | pass at both levels (release 1.1, third build) |
-| `make rule-reports-LEVEL` | no main-clock trunk wire below Metal4 beyond pin access, no block wire on a reserved Metal5 track, every listed master padded, TopMetal2 by the kit's TM2.bR | pass at both levels (release 1.1, third build) |
-| `make flat-timing` | setup and hold over both levels' netlists with each copy's SPEF from sign-off, in func and shift at every corner (OpenSTA) | pass (release 1.1, third build): setup +0.040 ns, hold +0.039 ns, boundary paths +1.692 and +0.225 ns; its test (`make flat-timing-test`) passes |
-| `make clock-tree` | main-clock insertion delay and skew over all levels at every corner, and the slew at every clock pin and every pin of the tree at every corner and mode | **fails** (release 1.1, third build): insertion 3.192 ns and skew 0.446 ns (slow) pass; one tree pin at 154 ps at the typical corner (`u_partition1/clkbuf_0_clk/A`), over 150 ps |
-| `make utilisation` | the partition's routed standard-cell utilisation within one outline step of 53% | pass, 53.80% with the spares (release 1.1, third build) |
-| `make cell-counts-LEVEL` | cells by unit and by origin (repairs, ties, clock tree, diodes, spares) at synthesis, placement and routing, and the spare area within 1% to 3% of the logic cell area | pass: partition 1.92%, top 2.96% (release 1.1, third build) |
-| `make spare-distance-LEVEL` | every register within 250 um of a spare cluster with a flop on the register's own clock, both traced through the tree to their port; every spare of its master, fixed, tied and unloaded | pass, per clock: farthest register 187.7 um (partition), 241.7 um on `clk` and 241.5 um on `hclk` (top) (release 1.1, third build) |
-| `make scan-timing` | `scan_enable` to every scan flop and clock gate with `test_mode` live or held, and the test-mode capture paths, at 40 ns, per level and flat, at the slow and fast corners (OpenSTA); spares, tied and on no chain, are counted apart | pass (release 1.1, third build): scan enable setup +19.550 ns, hold +0.424 ns; capture hold +0.034 ns |
-| `make current-density-LEVEL` | average current in the supply straps, their vias and the main-clock wires against the technology LEF's DC limits, at the workload's power | pass: largest ratio 0.253 (partition), 0.485 (top) (release 1.1, third build) |
+| `make scan-shift-LEVEL` | a pattern of twice the longest chain through every chain of the final netlist, in shift mode (Verilator) | pass at both levels (release 1.1, fourth build) |
+| `make rule-reports-LEVEL` | no main-clock trunk wire below Metal4 beyond pin access, no block wire on a reserved Metal5 track, every listed master padded, TopMetal2 by the kit's TM2.bR | pass at both levels (release 1.1, fourth build) |
+| `make flat-timing` | setup and hold over both levels' netlists with each copy's SPEF from sign-off, in func and shift at every corner (OpenSTA) | pass (release 1.1, fourth build): setup +0.015 ns, hold +0.028 ns, boundary paths +1.438 and +0.199 ns; its test (`make flat-timing-test`) passes |
+| `make clock-tree` | main-clock insertion delay and skew over all levels at every corner, and the slew at every clock pin and every pin of the tree at every corner and mode | pass (release 1.1, fourth build): insertion 3.202 ns and skew 0.459 ns (slow); worst tree pin 130 ps at the typical corner |
+| `make utilisation` | the partition's routed standard-cell utilisation within one outline step of 53% | pass, 53.80% with the spares (release 1.1, fourth build) |
+| `make cell-counts-LEVEL` | cells by unit and by origin (repairs, ties, clock tree, diodes, spares) at synthesis, placement and routing, and the spare area within 1% to 3% of the logic cell area | pass: partition 1.92%, top 2.96% (release 1.1, fourth build) |
+| `make spare-distance-LEVEL` | every register within 250 um of a spare cluster with a flop on the register's own clock, both traced through the tree to their port; every spare of its master, fixed, tied and unloaded | pass, per clock: farthest register 187.7 um (partition), 241.7 um on `clk` and 241.5 um on `hclk` (top) (release 1.1, fourth build) |
+| `make scan-timing` | `scan_enable` to every scan flop and clock gate with `test_mode` live or held, and the test-mode capture paths, at 40 ns, per level and flat, at the slow and fast corners (OpenSTA); spares, tied and on no chain, are counted apart | pass (release 1.1, fourth build): scan enable setup +19.322 ns, hold +0.424 ns; capture hold +0.028 ns |
+| `make current-density-LEVEL` | average current in the supply straps, their vias and the main-clock wires against the technology LEF's DC limits, at the workload's power | pass: largest ratio 0.253 (partition), 0.486 (top) (release 1.1, fourth build) |
 | `make clock-branch-test` | the clock-tree stage's copy of a long branch's cells takes every input of its original on the same net (a buffer and a clock gate), and a two-output cell is refused | pass |
-| `make handoff-check` | the hand-off views agree: pins, directions and widths in the LEF, every Liberty, the netlist and the pin order; the LEF's size; every Liberty loads; the spare instances of each level in its netlist and every SPEF | pass (release 1.1, third build: 21 files; 360 and 540 spares) |
+| `make handoff-check` | the hand-off views agree: pins, directions and widths in the LEF, every Liberty, the netlist and the pin order; the LEF's size; every Liberty loads; the spare instances of each level in its netlist and every SPEF | pass (release 1.1, fourth build: 21 files; 360 and 540 spares) |
 | `make ir-sources-LEVEL` | writes the IR feed points that sign-off reads, which sign-off holds to the committed list | |
-| `make fingerprint-LEVEL` | writes a digest of the level's base layers, which an ECO release's rebuilt base must match | partition 57,083 instances, sha256 1981054d...; top 121,418 instances, sha256 b668267f... (release 1.1; full digests in `runs/release_1_1.rst`) |
+| `make fingerprint-LEVEL` | writes a digest of the level's base layers, which an ECO release's rebuilt base must match | partition 57,084 instances, sha256 44d7b524...; top 121,121 instances, sha256 6e6db3ac... (release 1.1, fourth build; full digests in `runs/release_1_1_fourth_build.rst`) |
 | `make spare-map-LEVEL` | draws the spare clusters over the level's macros and registers | `runs/images/spare_map_*.png` |
 
 No constraint limits the slew on clock paths (`set_max_transition
@@ -281,7 +282,7 @@ the reference model and the rule generator.
 | `make floorplan-check` | holds the placed partition to the floorplan and scan targets, and shows the check failing on damaged inputs |
 | `make ci` | what `.ci/run` runs on every landing: test, the four-state check, the clock-branch test, partition placement, early sign-off (the top against the placed partition abstract), the floorplan check and the flow's failure checks, each with its bad-input test |
 | `make rules` | writes the manufacturability rule set again from the installed kit |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command at each level, then the project's checks above; about four and a half hours on 8 threads in the third release build of release 1.1 |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command at each level, then the project's checks above; 3 hours 24 minutes on 8 threads in the fourth release build of release 1.1, with a second build beside it for two hours |
 | `make handoff` | the hand-off set in `build/handoff/` from the final databases, with its manifest (`make handoff-check` holds it together) |
 | `make metal-eco ECO_LEVEL=... ECO_PATCH=... ECO_BASE=... ECO_BUILD=...` | a metal-only patch applied to a routed database, with its GDS, netlist, parasitics and views in a build folder of its own; `signoff/thp_top_eco.toml` signs it off against its base |
 
@@ -290,13 +291,13 @@ checkout if several checkouts share a machine.
 
 ## Release 1.1
 
-Release 1.1's figures come from its third release build
-(`runs/release_1_1_third_build.rst`): `make signoff` in a fresh clone at
-f05fcf5 with `build/` empty, 8 threads. Every database of that build is the
-one a clean run at f05fcf5 gives; 62244c3 removes a stage that was not in
-the chain, and 658f3d9 renews the top's sign-off record and empties its
-antenna row in the pending list, none of them an input of a level stage.
-From a clean clone, with `build/` empty:
+Release 1.1's figures come from its fourth release build
+(`runs/release_1_1_fourth_build.rst`): `make signoff` in a fresh clone at
+8a7070d with `build/` empty, 8 threads, which gave SIGNOFF PASS at both
+levels and passed every project check. The commit that records the build
+changes documents and empties the project's own row in the pending list,
+neither an input of a stage or of the sign-off runs. From a clean clone,
+with `build/` empty:
 
 ```
 make signoff     # both levels to GDS, the sign-off command at each, the project's checks
@@ -304,17 +305,15 @@ make handoff     # the hand-off set in build/handoff/, with its manifest
 make handoff-check
 ```
 
-In the release checkout at 658f3d9 `signoff run --release` passed at both
-levels (the partition's at f05fcf5, whose partition inputs are the same),
-and `make handoff`, `make handoff-check` and `make handoff-test` passed
-(21 files, the spares in every netlist and SPEF). The clock script fails
-at one pin (Status, above), so release 1.1 is not signed off.
+In the release checkout at 8a7070d `signoff run --release` passed at both
+levels, and `make handoff`, `make handoff-check` and `make handoff-test`
+passed (21 files, the spares in every netlist and SPEF).
 
-The first release build (`runs/release_1_1.rst`, databases of 3d59098)
-and the second (`runs/release_1_1_second_build.rst`) are kept as records.
-8035a89 changes the top's clock-tree stage, so `make signoff` at the head
-of `main` builds a fourth release build, not the third build's databases.
-To rebuild the third, check out 658f3d9.
+The first release build (`runs/release_1_1.rst`, databases of 3d59098),
+the second (`runs/release_1_1_second_build.rst`) and the third
+(`runs/release_1_1_third_build.rst`, databases of f05fcf5) are kept as
+records. The third differs from the fourth only in the top's clock-tree
+stage and the stages after it.
 
 ## Release 1.0
 
