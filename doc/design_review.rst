@@ -712,9 +712,15 @@ layout.
        other SRAMs' pins read 169 at most. On a copy of the GDS alone, five
        ``sg13g2_antennanp`` in the keep-out, each joined on its wire's own
        layer, cleared the stricter deck. The fix for the next build: the
-       flow reads a run-time copy of the SRAM's LEF in which each pin's gate
-       area is lowered by its macro metal divided by 200, so that its check flags
-       exactly the pins whose wire and macro metal together break the rule,
-       and the repair joins each diode on the flagged layer.
+       flow reads a run-time copy of the SRAM's LEF in which each pin's
+       gate area is lowered by its macro metal divided by 200, so that its
+       check flags exactly the pins whose wire and macro metal together
+       break the rule. On a scratch build of the partition with that copy,
+       the check flagged exactly these five pins, the global-route repair
+       cut three runs with Metal4 jumpers and gave two nets diodes, and
+       the stricter deck read no marker (setup +0.140 ns, 35 more cells).
+       The route stage should also stop on an antenna count left after its
+       repair rounds, which it now only reports.
      - stricter antenna deck on the partition's GDS, record Release 1.1,
-       fourth release build
+       fourth release build (sections Stricter antenna deck on SRAM0's
+       pins and Scratch run)

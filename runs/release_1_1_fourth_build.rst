@@ -117,6 +117,63 @@ In ``make signoff`` after the two sign-off runs, on the build's databases
   540 cells); ``rule-reports``, ``scan-shift``, ``four-state`` and
   ``clock-branch-test`` pass, and every bad-input test passes.
 
+Scratch run: the SRAM's pin metal in the flow's antenna check
+-------------------------------------------------------------
+
+To test the fix of case bb we built the partition alone once more, in a
+scratch clone of 8a7070d with one change to the flow's setup script, at 4
+threads (62 minutes, the synthesis netlist reused). The installed OpenROAD
+takes a macro input's ratio as the routed metal over the LEF's gate area:
+38.71 / 0.20085 = 192.75 on ``A_ADDR[7]``. The change reads the SRAM's LEF
+from a run-time copy in which each pin's gate area is lowered by the sum of
+its ANTENNAPARTIALMETALAREA over the technology LEF's ratio of 200, with a
+floor of 0.01 um2 (285 gate areas lowered). With that copy,
+``check_antennas`` on this build's final database flags exactly the five
+pins of case bb and no other net (278.98 on ``A_ADDR[7]``).
+
+On the scratch build the global-route stage's repair then cut the long
+runs into ``A_ADDR[7]``, ``A_ADDR[4]`` and ``A_ADDR[3]`` with Metal4
+jumpers just below the SRAM's edge, which leave 0.7 to 1.6 um2 of Metal2
+on the gate, and moved ``A_ADDR[0]``'s run to Metal4. ``A_ADDR[0]`` and
+``A_WEN`` got diodes, joined at Metal3, in the open rows under SRAM0 (none
+in the keep-out).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - figure
+     - this build
+     - scratch build
+   * - stricter deck, markers (worst ratio)
+     - 52 (255.8)
+     - 0 (199.5 on a standard-cell net, 192.3 on an SRAM pin)
+   * - kit's antenna deck, markers
+     - 0
+     - 0
+   * - diodes in the final layout (on SRAM inputs)
+     - 87 (5)
+     - 118 (8)
+   * - setup at the slow corner, flow's final report
+     - +0.088 ns
+     - +0.140 ns
+   * - hold at the slow and fast corners
+     - +0.037, +0.039 ns
+     - +0.041, +0.039 ns
+   * - cells, cell area
+     - 24,963, 383,404 um2
+     - 24,998, 383,646 um2
+
+Most of the extra diodes are on standard-cell nets of the route and ECO
+stages' repair rounds, whose route changed. Sign-off, the partition's views
+and the top were not run on the scratch build, and the change is not
+committed: it changes an input of every stage at both levels, so it goes
+in with the next full build. Two points stay with it. The three worst pins
+were cleared by the router's choice of jumpers, and a diode joined above
+the flagged layer would leave a flag that the route and ECO stages retry
+for three rounds each. The route stage's checks report the antenna count
+left after those rounds but do not stop on it.
+
 Preview run
 -----------
 

@@ -118,10 +118,14 @@ Open:
   each net crosses it in one run of 178 to 192 um on the pin's layer. The
   kit's deck and the sign-off command pass them, since they count the
   driver at every layer, and the flow's check leaves out the macro's own
-  metal on the pin. On a copy of the GDS, five diodes joined on each
-  wire's own layer cleared them; the flow change is not made
-  (`runs/release_1_1_fourth_build.rst`, section Stricter antenna deck on
-  SRAM0's pins). On the top's GDS the same deck reads the partition's
+  metal on the pin. A scratch build of the partition whose flow reads the
+  SRAM's LEF with each gate area lowered by the pin's own metal over 200
+  flagged exactly these five pins, repaired them with jumpers and diodes,
+  and read no marker under the stricter deck (setup +0.140 ns). That
+  change touches every stage's input and waits for the next full build
+  (`runs/release_1_1_fourth_build.rst`, sections Stricter antenna deck on
+  SRAM0's pins and Scratch run). The route and ECO stages report an
+  antenna count left after their repair rounds without stopping on it. On the top's GDS the same deck reads the partition's
   markers and three top gates at 200.4 to 201.7, within the 220 that the
   kit's guidance lets stand.
 - The top's setup margin at sign-off is +0.015 ns in the fourth build, on
