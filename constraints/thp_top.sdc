@@ -77,16 +77,23 @@ set hclk_scan_delay [expr {0.25 * $hclk_period}]
 # slow and fast corners together, where no one register lies near both
 # means, and the compromise put the top's flow 0.13 ns off sign-off on the
 # AHB read path. In the flow's mode the delays count from the means
-# themselves instead: setup (-max) from the slow corner's mean with the late
-# derate, hold (-min) from the fast corner's with the early derate, as
-# sign-off times the reference register. On the routed top this gave
-# sign-off's slack at every port, to 10 ps, at both corners.
+# themselves instead: setup (-max) from the slow corner's mean, hold (-min)
+# from the fast corner's, each derated as sign-off derates the reference
+# register's clock on that side of the check. An input launches from it, so
+# its setup takes the late derate and its hold the early one. An output is
+# captured by it, so the derates swap. With the late derate on the outputs'
+# setup as well, the routed top of release 1.1 read ahb_hrdata[19] at
+# +0.112 ns in the flow and +0.015 ns at sign-off.
 source /opt/signoff/sdc.tcl
 if {$mode eq "flow"} {
   set port_latency [dict create]
   foreach clock {clk hclk} {
-    dict set port_latency $clock max [expr {$late_derate * [mean_clock_arrival $clock slow]}]
-    dict set port_latency $clock min [expr {$early_derate * [mean_clock_arrival $clock fast]}]
+    set slow_mean [mean_clock_arrival $clock slow]
+    set fast_mean [mean_clock_arrival $clock fast]
+    dict set port_latency input $clock max [expr {$late_derate * $slow_mean}]
+    dict set port_latency input $clock min [expr {$early_derate * $fast_mean}]
+    dict set port_latency output $clock max [expr {$early_derate * $slow_mean}]
+    dict set port_latency output $clock min [expr {$late_derate * $fast_mean}]
   }
 } else {
   set port_reference [dict create clk [at_mean_arrival clk] hclk [at_mean_arrival hclk]]
@@ -95,7 +102,7 @@ if {$mode eq "flow"} {
 # port_delay input|output CLOCK max|min DELAY PORTS ?-add_delay?
 proc port_delay {direction clock side delay ports args} {
   if {$::mode eq "flow"} {
-    set latency [dict get $::port_latency $clock $side]
+    set latency [dict get $::port_latency $direction $clock $side]
     set delay [expr {$direction eq "input" ? $delay + $latency : $delay - $latency}]
     set_${direction}_delay -clock $clock -$side $delay {*}$args $ports
   } else {

@@ -38,8 +38,8 @@ metal-eco-route:
 	@test "$(abspath $(ECO_BUILD))" != "$(abspath $(dir $(ECO_BASE)))" || \
 	  { echo "metal-eco: ECO_BUILD must not be the base's folder" >&2; exit 1; }
 	STAGE_LOG=$(ECO_BUILD)/logs/6_8_metal_eco.log $(RUN_STAGE) $(ECO_BUILD)/6_final.odb \
-	  $(ECO_INPUTS) $(FLOW_DIR)/common/route_checks.tcl $(FLOW_DIR)/common/metal_eco.tcl \
-	  $(ECO_PATCH) $(ECO_BASE) -- \
+	  $(ECO_INPUTS) $(FLOW_DIR)/common/route_checks.tcl $(FLOW_DIR)/common/eco_reports.tcl \
+	  $(FLOW_DIR)/common/metal_eco.tcl $(ECO_PATCH) $(ECO_BASE) $(dir $(ECO_BASE))reports/scan_chains.txt -- \
 	  $(call eco_stage,$(FLOW_DIR)/common/metal_eco.tcl)
 
 # GDS

@@ -15,6 +15,22 @@ thp_partition,setup_slack_ns,0.265068
 thp_partition,synth_cells,20363
 thp_partition,timed_endpoints,11042
 thp_partition,wire_length_um,1.36857e+06
+thp_partition_eco,bench_latency_cycles,22
+thp_partition_eco,bench_throughput_mtps,117.509
+thp_partition_eco,bench_workload_end_ns,543929
+thp_partition_eco,bench_workload_start_ns,473475
+thp_partition_eco,cell_area_um2,383404
+thp_partition_eco,core_area_um2,1.58204e+06
+thp_partition_eco,die_area_um2,1.63869e+06
+thp_partition_eco,excepted_endpoints,0
+thp_partition_eco,exceptions,4
+thp_partition_eco,hold_slack_ns,0.033232
+thp_partition_eco,period_ns,8.51
+thp_partition_eco,power_mw,32.0271
+thp_partition_eco,setup_slack_ns,0.098582
+thp_partition_eco,synth_cells,20363
+thp_partition_eco,timed_endpoints,11042
+thp_partition_eco,wire_length_um,1.35861e+06
 thp_top,bench_latency_cycles,22
 thp_top,bench_throughput_mtps,117.509
 thp_top,bench_workload_end_ns,543929

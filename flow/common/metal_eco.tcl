@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/common/corners.tcl
 source $flow_dir/common/reports.tcl
 source $flow_dir/common/wires.tcl
+source $flow_dir/common/eco_reports.tcl
 
 # BASE DATABASE
 # The released routed database, as its own stages left it: fill, diodes
@@ -9,6 +10,7 @@ source $flow_dir/common/wires.tcl
 # again.
 read_corner_libraries
 read_db $::env(ECO_BASE)
+apply_lowered_antenna_models
 set ::clock_tree_built 1
 apply_wire_rc {slow fast}
 apply_clock_layers
@@ -96,16 +98,19 @@ proc patch_net {where name} {
 # PATCH
 # One edit a line, '#' to the end of a line is a comment. The global route
 # follows the edits, so that it knows every net that they change. Spares
-# are dont_touch until an edit connects them.
+# are dont_touch until an edit connects them. A rerouted net keeps its pins
+# and only loses its wire.
 set patch_path $::env(ECO_PATCH)
 set input [open $patch_path]
 set patch_lines [split [read $input] "\n"]
 close $input
 
 global_route -start_incremental
-set arity {net 2 connect 3 disconnect 2 resize 3}
+set arity {net 2 connect 3 disconnect 2 resize 3 reroute 2 chain 3}
+set expected_chains [dict create]
 set edited [dict create]
 set resized [dict create]
+set rerouted [dict create]
 set edits 0
 set line_number 0
 foreach line $patch_lines {
@@ -157,6 +162,35 @@ foreach line $patch_lines {
       dict set edited [$inst getName] $where
       dict set resized [$inst getName] $where
     }
+    reroute {
+      # The global router routes a net again only where its pins moved, so
+      # one load comes off here and goes back after the first route.
+      set net [patch_net $where [lindex $words 1]]
+      if {[dict exists $trunk_wires [$net getName]]} {
+        utl::error FLW 143 "$where: [$net getName] is a trunk net, whose wire stays"
+      }
+      if {[dict exists $rerouted [$net getName]]} {
+        utl::error FLW 138 "$where: net [$net getName] is rerouted twice"
+      }
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      if {[llength $loads] == 0} {
+        utl::error FLW 139 "$where: net [$net getName] has no cell input, which its reroute needs"
+      }
+      set load [lindex $loads 0]
+      set held_cell [[$load getInst] isDoNotTouch]
+      [$load getInst] setDoNotTouch 0
+      $load disconnect
+      dict set rerouted [$net getName] [list $where $net $load $held_cell]
+    }
+    chain {
+      # A patch that stitches spare flops into a scan chain states its new
+      # length, which the trace after routing must meet.
+      lassign [lrange $words 1 2] port length
+      if {![string is integer -strict $length] || $length < 1} {
+        utl::error FLW 150 "$where: '$length' is not a chain length"
+      }
+      dict set expected_chains $port $length
+    }
   }
   incr edits
 }
@@ -171,6 +205,15 @@ dict for {name where} $edited {
     if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
       utl::error FLW 114 "$where: input [[$iterm getMTerm] getName] of $name is left without a net"
     }
+  }
+}
+
+# A rerouted net keeps its pins: no other edit may change them.
+dict for {name taken} $rerouted {
+  lassign $taken where net load
+  set load_name [string cat [[$load getInst] getName] / [[$load getMTerm] getName]]
+  if {[$load getNet] ne "NULL" || [lsort [concat [net_pin_names $net] [list $load_name]]] ne [dict get $base_pins $name]} {
+    utl::error FLW 140 "$where: the patch also changes the pins of rerouted net $name"
   }
 }
 
@@ -217,6 +260,9 @@ dict for {name where} $resized {
     }
   }
 }
+dict for {name taken} $rerouted {
+  dict set changed $name [lindex $taken 1]
+}
 
 set routed_nets 0
 dict for {name net} $changed {
@@ -245,12 +291,51 @@ dict for {name net} $changed {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  if {$drivers + $loads > 1} {
+  if {$drivers + $loads > 1 || [dict exists $rerouted $name]} {
     incr routed_nets
   }
 }
 global_route -end_incremental
 utl::info FLW 120 "[dict size $changed] nets changed, $routed_nets of them to route"
+
+# REROUTED NETS
+if {[dict size $rerouted] > 0} {
+  global_route -start_incremental
+  dict for {name taken} $rerouted {
+    lassign $taken where net load held_cell
+    $load connect $net
+    if {![dict exists $edited [[$load getInst] getName]]} {
+      [$load getInst] setDoNotTouch $held_cell
+    }
+  }
+  global_route -end_incremental
+  utl::info FLW 141 "[dict size $rerouted] nets routed again with their pins unchanged"
+}
+
+# JUMPERS
+# The router puts jumpers on a net's guides only while no net has a detailed
+# route, so every net that keeps its wire is held special meanwhile, which
+# the repair leaves alone. A diode would be a new cell, so none is inserted.
+set held {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    $net setSpecial
+    lappend held $net
+  }
+}
+repair_antennas sg13g2_antennanp -jumper_only -ratio_margin 10
+foreach net $held {
+  $net clearSpecial
+}
+if {[llength [$block getInsts]] != [dict size $base_cells]} {
+  utl::error FLW 142 "the jumper repair changed the number of cells"
+}
+set jumper_nets 0
+dict for {name net} $changed {
+  if {[$net hasJumpers]} {
+    incr jumper_nets
+  }
+}
 
 # WIRE SHAPES
 # A wire as boxes by layer: paths with their width, and each via's metal
@@ -407,13 +492,15 @@ puts $report "edits $edits"
 puts $report "resized_cells [dict size $resized]"
 puts $report "nets_changed [dict size $changed]"
 puts $report "nets_routed $routed_nets"
+puts $report "nets_rerouted [dict size $rerouted]"
+puts $report "nets_with_jumpers $jumper_nets"
 puts $report "trunk_nets [dict size $trunk_wires]"
 puts $report "trunk_wires_put_back [llength $restored]"
 puts $report "trunk_markers $trunk_markers"
 puts $report "open_pins [llength $open_pins]"
 puts $report "antenna_violations $antenna_violations"
 foreach name [lsort [dict keys $changed]] {
-  puts $report "  changed $name"
+  puts $report "  [expr {[dict exists $rerouted $name] ? "rerouted" : "changed"}] $name"
 }
 foreach pin $open_pins {
   puts $report "  open $pin"
@@ -433,6 +520,13 @@ set routed_name metal_eco
 write_db $build/$routed_stage.unchecked.odb
 source $flow_dir/common/route_checks.tcl
 
+# SCAN CHAINS
+set base_scan_report [file join [file dirname $::env(ECO_BASE)] reports scan_chains.txt]
+if {![file isfile $base_scan_report]} {
+  utl::error FLW 151 "the base has no scan report $base_scan_report"
+}
+write_scan_report $base_scan_report $build/reports/scan_chains.txt $expected_chains
+
 # NETLIST AND LAYOUT
 write_def $build/6_final.def
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -440,6 +534,7 @@ write_verilog -remove_cells $fill_cells $build/6_final.v
 
 # PARASITICS
 extract_corner_parasitics $build/6_final.odb $build/6_final
+write_coupling_report $build/6_final_slow.spef [lsort [dict keys $changed]] $build/reports/metal_eco_coupling.txt
 
 # TIMING
 # Nothing here may move, add or resize a cell, so the figures are reported

@@ -95,10 +95,11 @@ if {[file exists $build/reports/${routed_name}_drc.rpt]} {
   set drc_count [regexp -all -line {^\s*violation type:} [read $input]]
   close $input
 }
+set antenna_count [check_antennas]
 lassign [standard_cell_area] cell_area cells buffers
 set report [open $build/reports/${routed_name}_summary.txt w]
 puts $report "router_violations $drc_count"
-puts $report "antenna_violations [check_antennas]"
+puts $report "antenna_violations $antenna_count"
 puts $report "placement_legal $placement_legal"
 puts $report [format "cells %d" $cells]
 puts $report [format "standard_cell_area_um2 %.0f" $cell_area]
@@ -122,6 +123,13 @@ close $report
 if {$drc_count > 0 || [llength $reserved_hits] > 0} {
   write_db $build/$routed_stage.failed.odb
   utl::error FLW 31 "$drc_count routing violations and [llength $reserved_hits] shapes on reserved tracks"
+}
+
+# A net left over the antenna rule after the stage's repair rounds would
+# pass sign-off, whose deck counts the driver at every layer.
+if {$antenna_count > 0} {
+  write_db $build/$routed_stage.failed.odb
+  utl::error FLW 133 "$antenna_count nets break the antenna rule after the repair rounds, in ${routed_name}_antennas.txt"
 }
 
 save_stage $routed_stage.odb

@@ -54,12 +54,124 @@ proc read_libraries {} {
   }
 }
 
+# MACRO ANTENNA MODELS
+# OpenROAD takes a macro input's gate area from its LEF but leaves out the
+# macro's own metal on the pin (ANTENNAPARTIALMETALAREA), up to 14 um2 on
+# the SRAM's address pins. The macros are read from a run-time copy in which
+# each gate area is lowered by that metal over the kit's ratio, so that the
+# check and the repair flag a route exactly when the route and the macro's
+# metal together break the ratio. A pin whose own metal already breaks it
+# keeps a small gate area, and any route on it is flagged.
+set antenna_gate_floor 0.01
+
+proc antenna_corrected_lef {path} {
+  global build antenna_gate_floor
+  set ratio 0
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer hasDefaultAntennaRule]} {
+      set car [[$layer getDefaultAntennaRule] getCAR]
+      if {$car > 0 && ($ratio == 0 || $car < $ratio)} {
+        set ratio $car
+      }
+    }
+  }
+  if {$ratio == 0} {
+    utl::error FLW 131 "no cumulative antenna ratio in the technology LEF"
+  }
+  set input [open $path]
+  set lines [split [read $input] "\n"]
+  close $input
+
+  # Macro metal per pin
+  set metal [dict create]
+  set pin ""
+  foreach line $lines {
+    if {[regexp {^\s*PIN\s+(\S+)} $line - name]} {
+      set pin $name
+    } elseif {$pin ne "" && [regexp {^\s*END\s+(\S+)\s*$} $line - name] && $name eq $pin} {
+      set pin ""
+    } elseif {$pin ne "" && [regexp {^\s*ANTENNAPARTIALMETALAREA\s+([0-9.eE+-]+)} $line - area]} {
+      set sum [expr {[dict exists $metal $pin] ? [dict get $metal $pin] : 0.0}]
+      dict set metal $pin [expr {$sum + $area}]
+    }
+  }
+
+  # Lowered gate areas
+  file mkdir $build/kit
+  set copy $build/kit/[file tail $path]
+  set output [open $copy w]
+  set pin ""
+  set lowered 0
+  foreach line $lines {
+    if {[regexp {^\s*PIN\s+(\S+)} $line - name]} {
+      set pin $name
+    } elseif {$pin ne "" && [regexp {^\s*END\s+(\S+)\s*$} $line - name] && $name eq $pin} {
+      set pin ""
+    } elseif {$pin ne "" && [dict exists $metal $pin]
+              && [regexp {^(\s*ANTENNAGATEAREA\s+)([0-9.eE+-]+)(\s.*)$} $line - head area tail]} {
+      set area [expr {max($area - [dict get $metal $pin] / $ratio, $antenna_gate_floor)}]
+      set line "$head[format %.6g $area]$tail"
+      incr lowered
+    }
+    puts $output $line
+  }
+  close $output
+  utl::info FLW 132 "$lowered gate areas in [file tail $path] lowered by the pin's own metal"
+  return $copy
+}
+
+# The routed database of an earlier build holds the kit's gate areas. Each
+# macro pin's antenna model is set again from the lowered copy, which leaves
+# a database built from the copy as it was.
+proc apply_lowered_antenna_models {} {
+  global macro_lefs
+  set tech [ord::get_db_tech]
+  set pins 0
+  foreach lef $macro_lefs {
+    set input [open [antenna_corrected_lef $lef]]
+    set lines [split [read $input] "\n"]
+    close $input
+    set macro ""
+    set pin ""
+    set model NULL
+    foreach line $lines {
+      if {[regexp {^\s*MACRO\s+(\S+)} $line - macro]} {
+        set pin ""
+      } elseif {$macro ne "" && [regexp {^\s*PIN\s+(\S+)} $line - pin]} {
+        set model NULL
+      } elseif {$pin ne "" && [regexp {^\s*END\s+(\S+)\s*$} $line - name] && $name eq $pin} {
+        set pin ""
+      } elseif {$pin ne "" && [regexp {^\s*ANTENNAMODEL\s+(\S+)} $line - oxide] && $oxide ne "OXIDE1"} {
+        utl::error FLW 136 "[file tail $lef]: $pin has an $oxide antenna model, which is not read"
+      } elseif {$pin ne "" && [regexp {^\s*ANTENNA(GATEAREA|MAXAREACAR|MAXSIDEAREACAR|MAXCUTCAR)\s+([0-9.eE+-]+)\s*(?:LAYER\s+(\S+))?} \
+          $line - keyword value layer]} {
+        if {$model eq "NULL"} {
+          set master [[ord::get_db] findMaster $macro]
+          if {$master eq "NULL"} {
+            utl::error FLW 134 "[file tail $lef]: no master $macro in the database"
+          }
+          set mterm [$master findMTerm $pin]
+          if {$mterm eq "NULL"} {
+            utl::error FLW 135 "[file tail $lef]: $macro has no pin $pin in the database"
+          }
+          set model [$mterm createDefaultAntennaModel]
+          incr pins
+        }
+        set layer [expr {$layer eq "" ? "NULL" : [$tech findLayer $layer]}]
+        $model [dict get {GATEAREA addGateAreaEntry MAXAREACAR addMaxAreaCAREntry
+          MAXSIDEAREACAR addMaxSideAreaCAREntry MAXCUTCAR addMaxCutCAREntry} $keyword] $value $layer
+      }
+    }
+  }
+  utl::info FLW 137 "antenna models of $pins macro pins set from the lowered copies"
+}
+
 proc read_technology {} {
   global platform macro_lefs
   read_lef $platform/lef/sg13g2_tech.lef
   read_lef $platform/lef/sg13g2_stdcell.lef
   foreach lef $macro_lefs {
-    read_lef $lef
+    read_lef [antenna_corrected_lef $lef]
   }
 }
 
