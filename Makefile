@@ -6,7 +6,7 @@ LEVELS      := thp_partition thp_top
 SIGNOFF_J   ?= 8
 export TMPDIR := /tmp
 
-.PHONY: all test ci early floorplan-check flow-checks-test place signoff model-test clean \
+.PHONY: all test ci early floorplan-check flow-checks-test place signoff full-signoff model-test clean \
   four-state scan-shift-thp_partition scan-shift-thp_top scan-shift-test rule-reports-test \
   flat-timing clock-tree flat-timing-test utilisation utilisation-test cell-counts-test \
   spare-distance-test current-density-test scan-timing scan-timing-test clock-branch-test
@@ -14,6 +14,7 @@ export TMPDIR := /tmp
 all: place
 
 include flow/flow.mk
+include flow/release.mk
 include flow/handoff.mk
 include flow/eco.mk
 
@@ -84,6 +85,28 @@ rule-reports-test: finish-thp_partition gds-thp_partition
 	tests/rule_reports_bad_inputs.sh
 	tests/topmetal2_bad_inputs.sh
 
+# Antennas layer by layer on the streamed layout, with each macro pin's own
+# metal, on a run-time copy of the kit's deck that counts at each layer only
+# the diffusion joined at or below it. ANTENNA_GDS points it at another
+# layout, such as an ECO's build/eco/LEVEL/6_final.gds, whose database
+# beside it names the gates; ANTENNA_WORK moves its outputs.
+ANTENNA_GDS       ?=
+ANTENNA_WORK      ?=
+ANTENNA_PARTITION ?= $(BUILD_DIR)/thp_partition/6_final.odb
+antenna_work = $(or $(ANTENNA_WORK),$(BUILD_DIR)/$(1)/antenna_layers)
+
+antenna-layers-%: $(if $(ANTENNA_GDS),,gds-%)
+	@mkdir -p $(call antenna_work,$*)
+	set -o pipefail; CHECK_LEVEL=$* CHECK_GDS=$(or $(ANTENNA_GDS),$(BUILD_DIR)/$*/6_final.gds) \
+	  CHECK_WORK=$(call antenna_work,$*) CHECK_BLOCK_DATABASE=$(ANTENNA_PARTITION) \
+	  scripts/antenna_layers.sh | tee $(call antenna_work,$*)/antenna_layers.txt
+
+# Release 1.1's partition, whose SRAM0 inputs break the rule, is the base
+# that an ECO release rebuilds under build/base.
+.PHONY: antenna-layers-test
+antenna-layers-test:
+	tests/antenna_layers_bad_inputs.sh
+
 # Flat timing, clock insertion, skew and clock slew over all levels
 # (OpenSTA), on the netlists and parasitics of the last sign-off run of each
 # level, and the partition's standard-cell utilisation.
@@ -115,6 +138,13 @@ utilisation-test: finish-thp_partition
 # The clock nets alone, as a picture for the run records.
 clock-picture-%: finish-%
 	CHECK_LEVEL=$* QT_QPA_PLATFORM=offscreen openroad -threads 1 -no_init -no_splash -exit scripts/clock_picture.tcl
+
+# An ECO's changed nets over its routed database, as a picture for the run
+# records: make eco-picture-LEVEL [ECO_PICTURE_AREA="x0 y0 x1 y1"].
+eco-picture-%:
+	CHECK_DATABASE=$(BUILD_DIR)/eco/$*/6_final.odb CHECK_PATCH_REPORT=$(BUILD_DIR)/eco/$*/reports/metal_eco_patch.txt \
+	  CHECK_PICTURE=$(BUILD_DIR)/eco/$*/reports/changed_nets.png CHECK_AREA="$(ECO_PICTURE_AREA)" \
+	  QT_QPA_PLATFORM=offscreen openroad -threads 1 -no_init -no_splash -gui -exit scripts/eco_picture.tcl
 
 # Cells by unit and by origin (repairs, ties, clock tree, diodes) at
 # synthesis, placement and routing.
@@ -168,12 +198,47 @@ PROJECT_CHECKS := four-state scan-shift-thp_partition scan-shift-thp_top scan-sh
   current-density-thp_partition current-density-thp_top current-density-test \
   scan-timing scan-timing-test clock-branch-test
 
-# FULL SIGN-OFF, PARTITION FIRST
+# The same checks on release 1.2's patched databases (flow/release.mk).
+RELEASE_CHECKS := four-state release-scan-shift-thp_partition release-scan-shift-thp_top release-scan-shift-test \
+  release-rule-reports-thp_partition release-rule-reports-thp_top release-rule-reports-test \
+  release-flat-timing release-clock-tree release-flat-timing-test release-utilisation release-utilisation-test \
+  release-cell-counts-thp_partition release-cell-counts-thp_top release-cell-counts-test \
+  release-spare-distance-thp_partition release-spare-distance-thp_top release-spare-distance-test \
+  release-current-density-thp_partition release-current-density-thp_top release-current-density-test \
+  release-scan-timing release-scan-timing-test \
+  release-antenna-layers-thp_partition release-antenna-layers-thp_top antenna-layers-test clock-branch-test
+
+# RELEASE 1.2 SIGN-OFF
+# Release 1.1 rebuilt and signed off under build/base, both levels patched
+# and signed off, then the project's checks on the patched databases. A
+# failing check or sign-off run stops nothing else. A base that did not
+# reach its GDS, a base fingerprint that differs or a patch that fails
+# stops the release before its checks. Verdicts go to
+# build/project_checks.txt and the run time to build/signoff_time.txt.
+signoff:
+	@mkdir -p build && rm -f build/project_checks.txt
+	@date -u '+start   %F %T UTC' > build/signoff_time.txt
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory release-build RELEASE_LOG=$(abspath build/project_checks.txt); then \
+	  for check in $(RELEASE_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$check; then result=PASS; else result=FAIL; fi; \
+	    echo "$$result $$check" | tee -a build/project_checks.txt; \
+	  done; \
+	else \
+	  echo "FAIL release-build" | tee -a build/project_checks.txt; \
+	fi; \
+	seconds=$$(( $$(date +%s) - start )); \
+	date -u '+end     %F %T UTC' >> build/signoff_time.txt; \
+	printf 'elapsed %d h %02d min (%d s)\n' $$((seconds / 3600)) $$((seconds % 3600 / 60)) $$seconds \
+	  >> build/signoff_time.txt
+	@! grep -q '^FAIL' build/project_checks.txt
+
+# FULL-LAYER SIGN-OFF, PARTITION FIRST
 # Every level from a clean checkout to GDS, the command at each level, then
 # the project's own checks, some of which read the command's runs. A failing
 # check stops nothing else: each verdict is in the log and in
 # build/project_checks.txt.
-signoff: gds-thp_partition views-thp_partition gds-thp_top ir-sources-thp_partition ir-sources-thp_top
+full-signoff: gds-thp_partition views-thp_partition gds-thp_top ir-sources-thp_partition ir-sources-thp_top
 	@rm -f build/project_checks.txt
 	@for level in $(LEVELS); do \
 	  if signoff run signoff/$$level.toml -j $(SIGNOFF_J); then result=PASS; else result=FAIL; fi; \

@@ -1,7 +1,12 @@
-HANDOFF_DIR     ?= $(BUILD_DIR)/handoff
-PIN_ORDER_TABLE ?= $(PROJECT_ROOT)/doc/pin_order.inc
-HANDOFF_ENV     := HANDOFF_TOP=$(BUILD_DIR)/thp_top HANDOFF_PARTITION=$(BUILD_DIR)/thp_partition \
-                   HANDOFF_DIR=$(HANDOFF_DIR) PLATFORM_DIR=$(PLATFORM_DIR)
+# Release 1.2 hands over its patched databases. With HANDOFF_TOP and
+# HANDOFF_PARTITION set to build/thp_top and build/thp_partition the set is
+# written from a full-layer build instead.
+HANDOFF_DIR       ?= $(BUILD_DIR)/handoff
+HANDOFF_TOP       ?= $(RELEASE_TOP)
+HANDOFF_PARTITION ?= $(RELEASE_PARTITION)
+PIN_ORDER_TABLE   ?= $(PROJECT_ROOT)/doc/pin_order.inc
+HANDOFF_ENV       := HANDOFF_TOP=$(HANDOFF_TOP) HANDOFF_PARTITION=$(HANDOFF_PARTITION) \
+                     HANDOFF_DIR=$(HANDOFF_DIR) PLATFORM_DIR=$(PLATFORM_DIR)
 
 .PHONY: views-thp_top handoff handoff-check handoff-test pin-order-table
 
@@ -19,7 +24,13 @@ views-thp_top: finish-thp_top
 # HAND-OFF SET
 # GDS, LEF, Liberty, netlists, SPEF, SDC, pin order, rule set and rule
 # reports, with a manifest, in build/handoff. It is written afresh each time.
-handoff: views-thp_top gds-thp_top gds-thp_partition
+# Each ECO folder holds what the set takes from a level: the database, GDS,
+# netlist and parasitics of the patch, and the views of its corners. The
+# rule reports are written from the databases by the set's own script.
+handoff_layout := $(if $(filter $(abspath $(RELEASE_TOP)),$(abspath $(HANDOFF_TOP))), \
+  release-layout,views-thp_top gds-thp_top gds-thp_partition)
+
+handoff: $(handoff_layout)
 	$(HANDOFF_ENV) $(PROJECT_ROOT)/scripts/handoff/build.sh
 
 handoff-check: handoff

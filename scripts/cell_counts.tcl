@@ -11,14 +11,21 @@ if {[info exists ::env(CHECK_BUILD)] && $::env(CHECK_BUILD) ne ""} {
 }
 set build [file normalize $build]
 
+# An ECO's build folder holds the routed database alone, so CHECK_ROUTED
+# names it and the earlier stages come from the base's folder.
+set routed $build/6_final.odb
+if {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED) ne ""} {
+  set routed $::env(CHECK_ROUTED)
+}
+set routed [file normalize $routed]
+
 # The floorplan database stands for synthesis. It holds the netlist less
 # the buffers of ABC, with one tie cell per tied pin, and the scan stage
 # after it only swaps flops for scan flops, one for one.
-set stages {
-  synthesised 2_floorplan.odb
-  placed      5_place.odb
-  routed      6_final.odb
-}
+set stages [list \
+  synthesised $build/2_floorplan.odb \
+  placed      $build/5_place.odb \
+  routed      $routed]
 set failures 0
 set shown 5
 
@@ -62,6 +69,18 @@ proc origin_row {name master type} {
   return ""
 }
 
+# A spare with a pin on a net of the design is in use after an ECO, and
+# counts as logic.
+proc spare_in_use {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![string match spare_* [$net getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc add_area {row master micron} {
   global areas
   if {![dict exists $areas $row]} {
@@ -86,9 +105,10 @@ set unknown [dict create]
 set macros [dict create]
 set fills [dict create]
 set attribution [dict create]
+set used_spares [dict create]
 
 proc count_stage {stage path} {
-  global level units synthesis_names passing_rows counts others unknown macros fills attribution
+  global level units synthesis_names passing_rows counts others unknown macros fills attribution used_spares
   if {![file isfile $path]} {
     fail database "$stage stage: missing $path"
     return 0
@@ -141,6 +161,10 @@ proc count_stage {stage path} {
     incr cells
     set cell($id) $inst
     set row($id) [origin_row $name $master_name $type]
+    if {$row($id) eq {spare cells} && [spare_in_use $inst]} {
+      set row($id) {spare cells in use}
+      dict lappend used_spares $stage $name
+    }
     if {$row($id) ne ""} {
       if {$row($id) in $passing_rows} {
         set carried($id) ""
@@ -259,19 +283,24 @@ proc stage_figure {table stage} {
 
 if {[catch {
 
-  foreach {stage file} $stages {
-    if {![count_stage $stage $build/$file] && $stage eq "synthesised"} {
+  foreach {stage path} $stages {
+    if {![count_stage $stage $path] && $stage eq "synthesised"} {
       puts "cells of $level not counted: the synthesised netlist names the units"
       exit 1
     }
   }
 
   # TABLE
-  set rows [concat [lsort [dict keys $units]] [list $level {synthesis gates, no unit}] $added_rows other]
+  set rows [concat [lsort [dict keys $units]] [list $level {synthesis gates, no unit} {spare cells in use}] \
+    $added_rows other]
   set line_format "%-50s %11s %8s %8s %11s"
-  puts "cells of $level in $build"
+  if {$routed eq "$build/6_final.odb"} {
+    puts "cells of $level in $build"
+  } else {
+    puts "cells of $level in $build, routed in $routed"
+  }
   puts [format $line_format row synthesised placed routed routed_um2]
-  foreach {stage file} $stages {
+  foreach {stage path} $stages {
     dict set totals $stage 0
     dict set logic_totals $stage 0
   }
@@ -279,7 +308,7 @@ if {[catch {
   set logic_area 0.0
   foreach row $rows {
     set values {}
-    foreach {stage file} $stages {
+    foreach {stage path} $stages {
       set count [stage_figure $counts [list $stage $row]]
       lappend values $count
       dict incr totals $stage $count
@@ -295,11 +324,11 @@ if {[catch {
     puts [format $line_format $row {*}$values [format %.0f $area]]
   }
   puts [format $line_format total {*}[dict values $totals] [format %.0f $total_area]]
-  puts [format $line_format "total without buffers, ties, clock tree, diodes and spares" \
+  puts [format $line_format "total without buffers, ties, clock tree, diodes and free spares" \
     {*}[dict values $logic_totals] [format %.0f $logic_area]]
   set fill_counts {}
   set macro_counts {}
-  foreach {stage file} $stages {
+  foreach {stage path} $stages {
     lappend fill_counts [stage_figure $fills $stage]
     lappend macro_counts [stage_figure $macros $stage]
   }
@@ -312,6 +341,13 @@ if {[catch {
   set spare_share [expr {$logic_area > 0 ? 100.0 * $spare_area / $logic_area : 0.0}]
   puts [format "spare cells: %d routed, %.0f um2, %.2f%% of the logic cell area" \
     [stage_figure $counts {routed {spare cells}}] $spare_area $spare_share]
+  set used [expr {[dict exists $used_spares routed] ? [dict get $used_spares routed] : {}}]
+  if {[llength $used] > 0} {
+    puts [format "spare cells in use: %d routed, %.0f um2, counted as logic, first %s" [llength $used] \
+      [stage_figure $areas {spare cells in use}] [join [lrange [lsort -dictionary $used] 0 $shown-1] {, }]]
+  } else {
+    puts "spare cells in use: 0 routed"
+  }
   if {$spare_share < 1.0 || $spare_share > 3.0} {
     fail spares [format "%.2f%% of the logic cell area, outside 1%% to 3%%" $spare_share]
   }

@@ -2,7 +2,10 @@
 # Usage: scripts/scan_timing.sh
 # BUILD_DIR names the build to read (default build/), SCAN_TIMING_CHECKOUT
 # the checkout whose constraints are read (default this one),
-# SCAN_TIMING_OUTPUT the report folder, SCAN_TIMING_LEVELS and
+# SCAN_TIMING_PARTITION_RUN and SCAN_TIMING_TOP_RUN the sign-off runs and
+# SCAN_TIMING_PARTITION_VIEWS the partition's views (default
+# signoff/thp_partition, signoff/thp_top and thp_partition/views in the
+# build), SCAN_TIMING_OUTPUT the report folder, SCAN_TIMING_LEVELS and
 # SCAN_TIMING_CORNERS the sessions, SCAN_TIMING_JOBS the sessions run at once
 # (at most 4) and SCAN_TIMING_PERIOD_NS a shorter period for both clocks.
 set -uo pipefail
@@ -15,6 +18,9 @@ corners=${SCAN_TIMING_CORNERS:-slow fast}
 jobs=${SCAN_TIMING_JOBS:-4}
 export PLATFORM_DIR=${PLATFORM_DIR:-${FLOW_HOME:-}/platforms/ihp-sg13g2}
 export SCAN_TIMING_OUTPUT=$output
+export SCAN_TIMING_PARTITION_RUN=$(readlink -m "${SCAN_TIMING_PARTITION_RUN:-$BUILD_DIR/signoff/thp_partition}")
+export SCAN_TIMING_TOP_RUN=$(readlink -m "${SCAN_TIMING_TOP_RUN:-$BUILD_DIR/signoff/thp_top}")
+export SCAN_TIMING_PARTITION_VIEWS=$(readlink -m "${SCAN_TIMING_PARTITION_VIEWS:-$BUILD_DIR/thp_partition/views}")
 failures=()
 
 if (( jobs < 1 || jobs > 4 )); then
@@ -42,6 +48,10 @@ done
 case $output/ in
   "$BUILD_DIR"/signoff/*|"$BUILD_DIR"/thp_partition/*|"$BUILD_DIR"/thp_top/*)
     echo "FAIL settings: SCAN_TIMING_OUTPUT $output is inside the inputs under $BUILD_DIR"
+    exit 1
+    ;;
+  "$SCAN_TIMING_PARTITION_RUN"/*|"$SCAN_TIMING_TOP_RUN"/*|"$SCAN_TIMING_PARTITION_VIEWS"/*)
+    echo "FAIL settings: SCAN_TIMING_OUTPUT $output is inside the sign-off runs or views that are read"
     exit 1
     ;;
 esac
@@ -147,8 +157,10 @@ declare -A title=(
 {
   echo "Scan timing at the shift period"
   echo "build: $BUILD_DIR"
+  echo "sign-off runs: $SCAN_TIMING_PARTITION_RUN and $SCAN_TIMING_TOP_RUN"
+  echo "partition views: $SCAN_TIMING_PARTITION_VIEWS"
   echo "constraints: ${SCAN_TIMING_CHECKOUT:-$root}/constraints"
-  echo "Each level reads its final netlist and sign-off's extraction from signoff/LEVEL, and its SDC with"
+  echo "Each level reads its final netlist and sign-off's extraction from its sign-off run, and its SDC with"
   echo "SIGNOFF_MODE=shift. The case analysis is then changed for each setting:"
   echo "  enable       scan_enable live, test_mode 1: every scan flop's SCE (and at the top each partition's scan_enable)"
   echo "  gate_enable  scan_enable live, test_mode 0: every clock gate's test enable, constant while test_mode is 1"

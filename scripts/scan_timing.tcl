@@ -2,8 +2,10 @@
 # One level at one corner. SCAN_LEVEL is partition, top or flat, SCAN_CORNER
 # slow or fast. BUILD_DIR holds signoff/LEVEL (each level's last sign-off run,
 # with layout/final.v and parasitics/CORNER.spef) and the partition's timing
-# views in thp_partition/views. SCAN_TIMING_CHECKOUT names the checkout whose
-# constraints are read, by default this one.
+# views in thp_partition/views, unless SCAN_TIMING_PARTITION_RUN,
+# SCAN_TIMING_TOP_RUN or SCAN_TIMING_PARTITION_VIEWS name them, as for an
+# ECO's runs. SCAN_TIMING_CHECKOUT names the checkout whose constraints are
+# read, by default this one.
 set project [file normalize [file join [file dirname [info script]] ..]]
 
 proc setting {name default} {
@@ -17,6 +19,9 @@ set level [setting SCAN_LEVEL ""]
 set corner [setting SCAN_CORNER ""]
 set build [file normalize [setting BUILD_DIR $project/build]]
 set checkout [file normalize [setting SCAN_TIMING_CHECKOUT $project]]
+set partition_run [file normalize [setting SCAN_TIMING_PARTITION_RUN $build/signoff/thp_partition]]
+set top_run [file normalize [setting SCAN_TIMING_TOP_RUN $build/signoff/thp_top]]
+set partition_views [file normalize [setting SCAN_TIMING_PARTITION_VIEWS $build/thp_partition/views]]
 set output [file normalize [setting SCAN_TIMING_OUTPUT $project/build/scan_timing]]
 set platform [setting PLATFORM_DIR [file join [setting FLOW_HOME ""] platforms ihp-sg13g2]]
 set copies {u_partition0 u_partition1 u_partition2 u_partition3}
@@ -210,13 +215,11 @@ if {[catch {
     slow {slow_1p08V_125C slow_1p08V_125C}
     fast {fast_1p32V_m40C fast_1p32V_m55C}
   } $corner] stdcell_corner sram_corner
-  set partition_run $build/signoff/thp_partition
-  set top_run $build/signoff/thp_top
   set partition_netlist $partition_run/layout/final.v
   set partition_spef $partition_run/parasitics/$stdcell_corner.spef
   set top_netlist $top_run/layout/final.v
   set top_spef $top_run/parasitics/$stdcell_corner.spef
-  set partition_view $build/thp_partition/views/thp_partition_$corner.lib
+  set partition_view $partition_views/thp_partition_$corner.lib
 
   set inputs [list \
     "library standard cells" $platform/lib/sg13g2_stdcell_$stdcell_corner.lib \

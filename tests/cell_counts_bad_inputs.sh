@@ -1,13 +1,15 @@
 #!/usr/bin/env bash
 # Usage: tests/cell_counts_bad_inputs.sh
 # CHECK_BUILD overrides the partition's build folder whose databases are
-# copied as the good input, CHECK_WORK the folder for the cases.
+# copied as the good input, CHECK_ROUTED its routed database (an ECO's,
+# beside its base's earlier stages), CHECK_WORK the folder for the cases.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 level=thp_partition
 work=${CHECK_WORK:-$root/build/cell_counts}
 good_build=${CHECK_BUILD:-$root/build/$level}
+good_routed=${CHECK_ROUTED:-$good_build/6_final.odb}
 check=$root/scripts/cell_counts.tcl
 damage=$root/tests/cases/cell_counts_damage.tcl
 databases=(2_floorplan.odb 5_place.odb 6_final.odb)
@@ -24,7 +26,7 @@ record() {
 
 run_check() {
   local folder=$1
-  env CHECK_LEVEL=$level CHECK_BUILD="$folder" "${openroad_run[@]}" "$check" > "$folder/check.log" 2>&1
+  env -u CHECK_ROUTED CHECK_LEVEL=$level CHECK_BUILD="$folder" "${openroad_run[@]}" "$check" > "$folder/check.log" 2>&1
 }
 
 # A case passes when the exit status agrees with the expected line and the
@@ -57,8 +59,12 @@ judge() {
 rm -rf "$work/good" "$work/cases"
 mkdir -p "$work/good" "$work/cases"
 for database in "${databases[@]}"; do
-  if ! cp "$good_build/$database" "$work/good/"; then
-    echo "no database $good_build/$database: run make finish-$level first"
+  source=$good_build/$database
+  if [[ $database == 6_final.odb ]]; then
+    source=$good_routed
+  fi
+  if ! cp "$source" "$work/good/$database"; then
+    echo "no database $source: run make finish-$level first"
     exit 1
   fi
 done
@@ -102,19 +108,21 @@ for name in unit_unknown class_unknown other_cell; do
   rm -f "$folder/5_place.odb"
 done
 
-# DAMAGED ROUTED DATABASE
-name=spares_removed
-folder=$work/cases/$name
-case_folder "$name" 6_final.odb
-if ! env DAMAGE_CASE="$name" DAMAGE_INPUT="$work/good/6_final.odb" DAMAGE_OUTPUT="$folder/6_final.odb" \
-    "${openroad_run[@]}" "$damage" > "$folder/damage.log" 2>&1 || [[ ! -f $folder/6_final.odb ]]; then
-  record miss "$name" "damaged copy not written, see $folder/damage.log"
-else
+# DAMAGED ROUTED DATABASES
+# A spare that an edit joins to a design net counts as logic and passes.
+for name in spares_removed spare_in_use; do
+  folder=$work/cases/$name
+  case_folder "$name" 6_final.odb
+  if ! env DAMAGE_CASE="$name" DAMAGE_INPUT="$work/good/6_final.odb" DAMAGE_OUTPUT="$folder/6_final.odb" \
+      "${openroad_run[@]}" "$damage" > "$folder/damage.log" 2>&1 || [[ ! -f $folder/6_final.odb ]]; then
+    record miss "$name" "damaged copy not written, see $folder/damage.log"
+    continue
+  fi
   expected=$(sed -n 's/^EXPECT //p' "$folder/damage.log" | head -n 1)
   run_check "$folder"
   judge "$name" "$folder" $? "$expected"
   rm -f "$folder/6_final.odb"
-fi
+done
 
 # RESULT
 printf '%s\n' "${results[@]}" | tee "$work/bad_inputs.txt"

@@ -1,7 +1,9 @@
 #!/usr/bin/env bash
 # Usage: tests/scan_timing_bad_inputs.sh
-# BUILD_DIR names the good build (default build/), SCAN_TIMING_OUTPUT the
-# folder that the cases are written under.
+# BUILD_DIR names the good build (default build/), SCAN_TIMING_PARTITION_RUN,
+# SCAN_TIMING_TOP_RUN and SCAN_TIMING_PARTITION_VIEWS its sign-off runs and
+# the partition's views where they lie elsewhere, as an ECO's do, and
+# SCAN_TIMING_OUTPUT the folder that the cases are written under.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -10,7 +12,13 @@ work=$(readlink -m "${SCAN_TIMING_OUTPUT:-$root/build/scan_timing}")/bad_inputs
 damage=$root/tests/cases/scan_timing_damage.sh
 misses=0
 results=()
-unset SCAN_TIMING_LEVELS SCAN_TIMING_CORNERS SCAN_TIMING_JOBS SCAN_TIMING_PERIOD_NS
+declare -A good_folder=(
+  [signoff/thp_partition]=$(readlink -m "${SCAN_TIMING_PARTITION_RUN:-$good/signoff/thp_partition}")
+  [signoff/thp_top]=$(readlink -m "${SCAN_TIMING_TOP_RUN:-$good/signoff/thp_top}")
+  [thp_partition/views]=$(readlink -m "${SCAN_TIMING_PARTITION_VIEWS:-$good/thp_partition/views}")
+)
+unset SCAN_TIMING_LEVELS SCAN_TIMING_CORNERS SCAN_TIMING_JOBS SCAN_TIMING_PERIOD_NS \
+  SCAN_TIMING_PARTITION_RUN SCAN_TIMING_TOP_RUN SCAN_TIMING_PARTITION_VIEWS
 
 record() {
   results+=("$(printf '%-6s %-24s %s' "$1" "$2" "$3")")
@@ -23,13 +31,14 @@ record() {
 # can replace one.
 link_inputs() {
   local folder=$1
-  local file
-  for file in signoff/thp_partition/layout/final.v signoff/thp_top/layout/final.v \
-    signoff/thp_partition/parasitics/slow_1p08V_125C.spef signoff/thp_partition/parasitics/fast_1p32V_m40C.spef \
-    signoff/thp_top/parasitics/slow_1p08V_125C.spef signoff/thp_top/parasitics/fast_1p32V_m40C.spef \
-    thp_partition/views/thp_partition_slow.lib thp_partition/views/thp_partition_fast.lib; do
-    mkdir -p "$(dirname "$folder/$file")"
-    ln -sf "$(readlink -f "$good/$file")" "$folder/$file"
+  local entry parent file
+  for entry in "signoff/thp_partition layout/final.v" "signoff/thp_top layout/final.v" \
+    "signoff/thp_partition parasitics/slow_1p08V_125C.spef" "signoff/thp_partition parasitics/fast_1p32V_m40C.spef" \
+    "signoff/thp_top parasitics/slow_1p08V_125C.spef" "signoff/thp_top parasitics/fast_1p32V_m40C.spef" \
+    "thp_partition/views thp_partition_slow.lib" "thp_partition/views thp_partition_fast.lib"; do
+    read -r parent file <<< "$entry"
+    mkdir -p "$(dirname "$folder/$parent/$file")"
+    ln -sf "$(readlink -f "${good_folder[$parent]}/$file")" "$folder/$parent/$file"
   done
 }
 
@@ -106,7 +115,8 @@ done
 
 # RESULT
 {
-  echo "good inputs: $good, exit status $(cat "$work/good/status")"
+  echo "good inputs: ${good_folder[signoff/thp_partition]}, ${good_folder[signoff/thp_top]} and" \
+    "${good_folder[thp_partition/views]}, exit status $(cat "$work/good/status")"
   printf '%s\n' "${results[@]}"
 } | tee "$work/bad_inputs.txt"
 if [[ $misses -gt 0 ]]; then

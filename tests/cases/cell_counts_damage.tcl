@@ -41,6 +41,41 @@ switch $damage {
     }
     puts "EXPECT FAIL spares: "
   }
+  spare_in_use {
+    # The first cluster's inverter takes its input from a register's
+    # output, as an ECO connects a spare, and the count grows by one.
+    set in_use {}
+    set source NULL
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[regexp {^spare_[0-9]+_} $name]} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![string match spare_* [$net getName]]} {
+            lappend in_use $name
+            break
+          }
+        }
+      } elseif {$source eq "NULL" && [[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+        set output [$inst findITerm Q]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          set source [$output getNet]
+        }
+      }
+    }
+    set spare [$block findInst spare_0_inv_0]
+    if {$spare eq "NULL" || $source eq "NULL"} {
+      error "no spare inverter or no register output"
+    }
+    if {"spare_0_inv_0" in $in_use} {
+      error "spare_0_inv_0 is in use already"
+    }
+    $spare setDoNotTouch false
+    set pin [$spare findITerm A]
+    $pin disconnect
+    $pin connect $source
+    puts "EXPECT spare cells in use: [expr {[llength $in_use] + 1}] routed"
+  }
   default {
     error "no case $damage"
   }
