@@ -48,3 +48,20 @@ thp_top,setup_slack_ns,0.03976
 thp_top,synth_cells,16540
 thp_top,timed_endpoints,14055
 thp_top,wire_length_um,2.63514e+06
+thp_top_eco,bench_latency_cycles,22
+thp_top_eco,bench_throughput_mtps,117.509
+thp_top_eco,bench_workload_end_ns,543929
+thp_top_eco,bench_workload_start_ns,473475
+thp_top_eco,cell_area_um2,431838
+thp_top_eco,core_area_um2,8.30251e+06
+thp_top_eco,die_area_um2,8.43346e+06
+thp_top_eco,excepted_endpoints,3656
+thp_top_eco,exceptions,27
+thp_top_eco,hold_slack_ns,0.027627
+thp_top_eco,max_delays_ns,58.51
+thp_top_eco,period_ns,8.51
+thp_top_eco,power_mw,165.613
+thp_top_eco,setup_slack_ns,0.013979
+thp_top_eco,synth_cells,16557
+thp_top_eco,timed_endpoints,14067
+thp_top_eco,wire_length_um,2.6374e+06

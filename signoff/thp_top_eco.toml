@@ -1,17 +1,17 @@
 include = ["signoff/thp_top.limits.toml", "signoff/thp_top.sources.toml"]
 design = "designs/thp_top.json"
 
-# The base is the released top, rebuilt from its own commit, and the ECO's
-# build holds the patched and rerouted database. synth stays the base's
-# synthesis while the patch keeps the function; a patch that changes it
-# names the synthesis of the patched RTL.
+# The base is the released top, rebuilt from its own commit under
+# build/base. The ECO's build holds the patched and rerouted database, and
+# its partition is the partition's own metal-only ECO. The patch changes the
+# function, so synth is the top resynthesised from the changed RTL.
 [vars]
 base = "build/base/build/thp_top"
 eco_build = "build/eco/thp_top"
-partition_build = "build/base/build/thp_partition"
+partition_build = "build/eco/thp_partition"
 partition_views = "views"
-synth = "build/base/build/thp_top/1_synth.v"
-partition_report = "build/base/build/signoff/thp_partition/report.json"
+synth = "build/eco/thp_top_synth/1_synth.v"
+partition_report = "build/signoff/thp_partition_eco/report.json"
 
 [files]
 synth = "$synth"
