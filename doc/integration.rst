@@ -214,7 +214,8 @@ same numbering as ``scan_in``.
    * - ``scan_in[19]``
      - ``hclk``
      - top
-     - 618
+     - 620 (618 in release 1.1; release 1.2's two new flags are spare flops
+       stitched in)
 
 In ``shift`` mode ``scan_enable`` and ``test_mode`` are 1 and both clocks run
 at 40 ns, so a load of the longest chain takes 750 x 40 ns = 30 us. In
@@ -226,15 +227,32 @@ Coefficient commit
 ==================
 
 Firmware loads one tone's coefficients in service, without stopping the
-streams:
+streams. With the interrupt, it first writes 0x4 to IRQ_STATUS, since a
+commit polled earlier leaves COMMIT_DONE set and ``irq`` would otherwise rise
+at once, then sets IRQ_ENABLE bit 2 and, for each tone:
 
-#. Read STATUS (0x004) and wait while COMMIT_PENDING (bit 0) is 1.
 #. Write STAGE0 to STAGE9 (0x040 to 0x064) with the tone's coefficient set,
    bits 32w+31:32w in STAGEw.
 #. Write COMMIT (0x068) with the tone index in bits 10:0.
-#. Wait for COMMIT_PENDING to fall before the next tone. A write that gets
-   ERROR (a commit still pending, or the main domain in reset) changed
-   nothing and is repeated.
+#. Wait for ``irq``, read IRQ_STATUS (0x00C) and, with COMMIT_DONE (bit 2) at
+   1, write 0x4 to IRQ_STATUS to clear it. ``irq`` falls one ``hclk`` cycle
+   after the clear unless another enabled bit is set.
+
+Without the interrupt, firmware polls as before. It reads STATUS (0x004)
+until COMMIT_PENDING (bit 0) is 0 before the staging writes, and again after
+COMMIT before the next tone. COMMIT_DONE then stays set, which is harmless
+while its enable is 0.
+
+In both sequences a write that gets ERROR (a commit still pending, or the
+main domain in reset) changed nothing and is repeated. An ``hresetn`` during
+a commit clears COMMIT_PENDING and COMMIT_DONE and raises no interrupt for
+that commit, so firmware reloads its enables and commits the tone again. A
+main reset delays the commit, which completes after the reset with its own
+data and then sets COMMIT_DONE.
+
+Release 1.2 reads ID (0x000) as 0x54480101. Firmware that also runs on
+release 1.1 (0x54480100), which has no COMMIT_DONE, uses the polled sequence
+there.
 
 The tone keeps its whole old set until the commit lands. The register map,
 when a commit lands against the tones in flight and the races between

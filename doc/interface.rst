@@ -269,8 +269,8 @@ Registers
    * - 0x000
      - ID
      - RO
-     - 0x54480100
-     - constant
+     - 0x54480101
+     - block and revision number
    * - 0x004
      - STATUS
      - RO
@@ -340,6 +340,21 @@ Registers
      - bit
      - field
      - meaning
+   * - ID
+     - 7:0
+     - METAL_REVISION
+     - metal revision of the base layers, 0 for a full-layer release. Release
+       1.2 is metal revision 1 of the release 1.1 base
+   * - ID
+     - 15:8
+     - BASE_REVISION
+     - the full-layer base, 0x01 in releases 1.0 to 1.2. The next
+       full-layer release raises it and sets METAL_REVISION back to 0 in
+       its RTL
+   * - ID
+     - 31:16
+     -
+     - constant 0x5448
    * - STATUS
      - 0
      - COMMIT_PENDING
@@ -369,6 +384,11 @@ Registers
      - 1
      - OVERRUN
      - a result arrived while RESULT was set and was discarded
+   * - IRQ_STATUS
+     - 2
+     - COMMIT_DONE
+     - a commit's SRAM write has been confirmed. Set at the ``hclk`` edge at
+       which COMMIT_PENDING falls, unless ``hresetn`` clears COMMIT_PENDING
    * - COUNTER_CLEAR
      - 0
      - DROP_COUNT
@@ -400,14 +420,18 @@ their values just after that edge.
   transfer that follows it already sees the bit. A legal COUNTER_CLEAR write
   with bit 0 or 1 set does the same with CLEAR_PENDING. A legal write of bit 2
   alone starts no handshake and leaves CLEAR_PENDING at 0.
+* After a commit, a STATUS read that returns COMMIT_PENDING at 0 is followed
+  by IRQ_STATUS reads with COMMIT_DONE at 1 until firmware clears it.
 * POWER registers change only while RESULT is 0. Firmware reads them while
   RESULT is 1 and then writes 1 to IRQ_STATUS.RESULT.
 * Staging words, the commit index and the POWER registers have no reset. They
   keep their contents through both resets, and POWER contents are not defined
   before the first result.
 
-Firmware loads a tone by writing STAGE0 to STAGE9 and then COMMIT, and waits
-for COMMIT_PENDING to fall (or retries on ERROR) before the next tone.
+Firmware loads a tone by writing STAGE0 to STAGE9 and then COMMIT. Before the
+next tone it waits for COMMIT_DONE, by ``irq`` or by reading IRQ_STATUS, and
+clears it, or it polls until COMMIT_PENDING falls. A write refused with ERROR
+is repeated.
 
 Requests that meet
 ==================
@@ -450,6 +474,9 @@ Requests that meet
      - The result is loaded and RESULT stays 1. No overrun is counted.
    * - OVERRUN is set in the same cycle as a write of 1 to IRQ_STATUS.OVERRUN
      - The bit stays 1.
+   * - A commit's SRAM write is confirmed (COMMIT_PENDING falls) in the same
+       ``hclk`` cycle as a write of 1 to IRQ_STATUS.COMMIT_DONE
+     - COMMIT_DONE stays 1.
    * - Two symbol starts closer together than one snapshot handshake
      - Only on a malformed stream. The newer closed result replaces the one
        waiting to cross.
@@ -539,17 +566,20 @@ again.
        the reset the main side performs it again from the held staging data.
        The tone keeps its whole old set until then, and COMMIT_PENDING stays
        1 until the write has been done. If the write had already been done,
-       it is repeated with the same data.
+       it is repeated with the same data. COMMIT_DONE is not changed by the
+       reset and is set when COMMIT_PENDING falls after the write.
    * - commit
      - ``hresetn``
      - The request falls. A capture already made holds the unchanged staging
        data. The main side sends the fifth beat, and so writes the SRAMs, only
        if it still sees the request high, and it does not acknowledge a
-       withdrawn commit. COMMIT_PENDING reads 0. The commit is done with its
+       withdrawn commit. COMMIT_PENDING and COMMIT_DONE read 0, and the
+       withdrawn commit never sets COMMIT_DONE. The commit is done with its
        data or not at all, and firmware commits again if it needs the tone.
    * - commit
      - both
-     - Done with its data or not at all. COMMIT_PENDING reads 0.
+     - Done with its data or not at all. COMMIT_PENDING and COMMIT_DONE read 0,
+       and COMMIT_DONE is not set for this commit.
    * - snapshot
      - ``rst_n``
      - The snapshot register keeps its data while the fabric side may copy

@@ -12,7 +12,8 @@ RELEASE_RUNS      := $(BUILD_DIR)/signoff
 RELEASE_LOG       ?= /dev/null
 
 .PHONY: release-base-checkout release-base release-base-layout release-fingerprint release-partition \
-  release-partition-signoff release-top-synth release-top release-top-signoff release-layout release-build
+  release-partition-signoff release-top-synth release-top release-top-signoff release-layout release-build \
+  eco-rtl-patch release-rtl
 
 # The base builds with its own settings, so no variable of this command line
 # reaches it (make passes them in the environment and in MAKEFLAGS), and on
@@ -82,16 +83,43 @@ release-partition-signoff: release-partition
 	@if signoff run signoff/thp_partition_eco.toml -j $(SIGNOFF_J); then result=PASS; else result=FAIL; fi; \
 	  echo "$$result signoff-thp_partition_eco" | tee -a $(RELEASE_LOG)
 
+# RTL PATCH
+# Release 1.2's RTL and bench differ from release 1.1's by the patch that
+# make eco-rtl-patch writes. The release applies it to a copy of the base's
+# sources and holds the result equal to rtl/ and tb/, which carry the change
+# on to the next full-layer build.
+RELEASE_SOURCE    := $(RELEASE_ECO)/source
+RELEASE_RTL_PATCH := $(PROJECT_ROOT)/eco/release_1_2_rtl.patch
+
+eco-rtl-patch:
+	{ echo "Written by make eco-rtl-patch: rtl/ and tb/ of release 1.2 against release 1.1 ($(RELEASE_COMMIT))."; \
+	  git -C $(PROJECT_ROOT) diff --no-color $(RELEASE_COMMIT) -- rtl tb; } > $(RELEASE_RTL_PATCH)
+
+release-rtl: release-base-checkout
+	@rm -rf $(RELEASE_SOURCE) && mkdir -p $(RELEASE_SOURCE)
+	@cp -r $(RELEASE_BASE)/rtl $(RELEASE_BASE)/tb $(RELEASE_SOURCE)/
+	@if patch -s -p1 -d $(RELEASE_SOURCE) < $(RELEASE_RTL_PATCH) && \
+	    diff -r $(RELEASE_SOURCE)/rtl $(PROJECT_ROOT)/rtl && diff -r $(RELEASE_SOURCE)/tb $(PROJECT_ROOT)/tb; then \
+	  result=PASS; \
+	else \
+	  result=FAIL; \
+	fi; \
+	echo "$$result rtl-patch" | tee -a $(RELEASE_LOG); \
+	[[ $$result == PASS ]]
+
 # TOP SYNTHESIS
-# The patched RTL against the patched partition's views, which the top's
-# ECO sign-off takes as its synthesis. The script is called directly,
-# because synth-thp_top would build the partition's full-layer views first.
-release-top-synth: release-partition
+# The patched copy of the RTL against the patched partition's views, which
+# the top's ECO sign-off takes as its synthesis. The script is called
+# directly, because synth-thp_top would build the partition's full-layer
+# views first.
+release_rtl_files = $(filter-out %/thp_partition.sv,$(sort $(wildcard $(RELEASE_SOURCE)/rtl/*.sv)))
+
+release-top-synth: release-partition release-rtl
 	STAGE_LOG=$(RELEASE_TOP_SYNTH)/logs/1_synth.log $(RUN_STAGE) $(RELEASE_TOP_SYNTH)/1_synth.v \
-	  $(RTL_FILES) $(FLOW_DIR)/thp_top/config.mk $(FLOW_DIR)/synth.sh $(thp_top_SDC) \
+	  $(release_rtl_files) $(FLOW_DIR)/thp_top/config.mk $(FLOW_DIR)/synth.sh $(thp_top_SDC) \
 	  $(RELEASE_PARTITION)/views/thp_partition.lef $(RELEASE_PARTITION)/views/thp_partition_slow.lib -- \
 	  env NUM_CORES=$(NUM_CORES) FLOW_PARTITION_VIEWS=$(RELEASE_PARTITION)/views \
-	  $(FLOW_DIR)/synth.sh thp_top $(RELEASE_TOP_SYNTH)
+	  VERILOG_FILES="$(release_rtl_files)" $(FLOW_DIR)/synth.sh thp_top $(RELEASE_TOP_SYNTH)
 
 # TOP PATCH AND SIGN-OFF
 # The top reads the patched partition's views and GDS.

@@ -36,7 +36,7 @@ module ahb_registers (
   input  logic              clear_acknowledge
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5448_0100;
+  localparam logic [31:0] ID_VALUE = 32'h5448_0101;  // metal revision 1 in bits 7:0
 
   // READ SOURCES
   localparam int READ_ID = 0;
@@ -162,9 +162,11 @@ module ahb_registers (
   end
 
   // CONTROL REGISTERS
-  logic [1:0] irq_enable;
+  logic [2:0] irq_enable;
   logic       result_valid;
   logic       overrun_flag;
+  logic       commit_done;
+  logic       commit_confirmed;  // the commit's SRAM write acknowledged
   logic       result_release;
   logic       snapshot_arrive;
   logic       result_accept;
@@ -177,13 +179,14 @@ module ahb_registers (
 
   always_ff @(posedge hclk or negedge rst_n) begin
     if (!rst_n) begin
-      irq_enable <= 2'b00;
+      irq_enable <= 3'b000;
       result_valid <= 1'b0;
       overrun_flag <= 1'b0;
+      commit_done <= 1'b0;
       irq <= 1'b0;
     end else begin
       if (write_select[WRITE_IRQ_ENABLE]) begin
-        irq_enable <= ahb_hwdata[1:0];
+        irq_enable <= ahb_hwdata[2:0];
       end
       if (result_accept) begin
         result_valid <= 1'b1;
@@ -195,7 +198,12 @@ module ahb_registers (
       end else if (write_select[WRITE_IRQ_STATUS] && ahb_hwdata[1]) begin
         overrun_flag <= 1'b0;
       end
-      irq <= |({overrun_flag, result_valid} & irq_enable);
+      if (commit_confirmed) begin
+        commit_done <= 1'b1;
+      end else if (write_select[WRITE_IRQ_STATUS] && ahb_hwdata[2]) begin
+        commit_done <= 1'b0;
+      end
+      irq <= |({commit_done, overrun_flag, result_valid} & irq_enable);
     end
   end
 
@@ -231,7 +239,8 @@ module ahb_registers (
     .start       (write_select[WRITE_COMMIT]),
     .acknowledge (commit_acknowledge),
     .pending     (commit_pending),
-    .request     (commit_request)
+    .request     (commit_request),
+    .done        (commit_confirmed)
   );
 
   // COUNTER CLEAR
@@ -251,7 +260,8 @@ module ahb_registers (
     .start       (clear_start),
     .acknowledge (clear_acknowledge),
     .pending     (clear_pending),
-    .request     (clear_request)
+    .request     (clear_request),
+    .done        ()
   );
 
   logic [31:0] overrun_count;
@@ -327,8 +337,8 @@ module ahb_registers (
 
   assign read_value[READ_ID] = ID_VALUE;
   assign read_value[READ_STATUS] = {28'd0, result_valid, clear_pending, main_reset, commit_pending};
-  assign read_value[READ_IRQ_ENABLE] = {30'd0, irq_enable};
-  assign read_value[READ_IRQ_STATUS] = {30'd0, overrun_flag, result_valid};
+  assign read_value[READ_IRQ_ENABLE] = {29'd0, irq_enable};
+  assign read_value[READ_IRQ_STATUS] = {29'd0, commit_done, overrun_flag, result_valid};
   assign read_value[READ_DROP] = drop_count;
   assign read_value[READ_SEQUENCE] = sequence_count;
   assign read_value[READ_OVERRUN] = overrun_count;

@@ -5,11 +5,11 @@ module handshake_requester (
   input  logic start,        // a transfer is asked for
   input  logic acknowledge,  // from the other clock domain
   output logic pending,      // asked for and not yet acknowledged
-  output logic request
+  output logic request,
+  output logic done          // acknowledged, pending falls at the next edge
 );
 
   logic acknowledge_sync;
-  logic done;
 
   // The acknowledge synchronizer resets to busy, so after a reset of this
   // side alone a stale acknowledge is waited out before a new request.
