@@ -24,7 +24,9 @@ to az come from the second release build of release 1.1, whose top failed
 sign-off's antenna check and two project checks, case ba from its
 third release build, whose clock script failed at one pin, and case bb
 from a stricter reading of the kit's antenna deck on the partition's
-layout.
+layout. Cases bc to bf come from the metal-only ECO of release 1.2, and
+cases bg to bj from a review of its section in the plan against the
+specification.
 
 .. list-table::
    :header-rows: 1
@@ -699,28 +701,120 @@ layout.
        (its ANTENNAPARTIALMETALAREA, up to 14 um2 or 70 ratio points). A
        long route on the pin's layer, whose driver joins only through the
        layer above, can then break the rule at that layer's etch unseen.
+       In release 1.1 a copy of the kit's deck that counts at each layer
+       only the diffusion joined at or below it read five SRAM0 inputs at
+       201.9 to 255.8 against 200, each net crossing the north-west
+       keep-out in one run of 178 to 192 um on the pin's layer.
      - serious (manufacturing)
-     - Not fixed. SRAM0's address and write-enable drivers stand east of
-       the partition's north-west keep-out, and five of their nets cross it
-       in one vertical run of 178 to 192 um on the pin's layer. A copy of
-       the kit's deck that counts at each layer only the diffusion joined
-       at or below it reads 255.8, 238.1 and 240.5 on Metal2
-       (``A_ADDR[7]``, ``A_ADDR[0]``, ``A_ADDR[4]``) and 207.8 and 201.9 on
-       Metal4 (``A_ADDR[3]``, ``A_WEN``), against 200, where OpenROAD reads
-       192.75 at most. The kit's deck and sign-off's antenna check pass
-       them, since they take the driver as protection at every layer. The
-       other SRAMs' pins read 169 at most. On a copy of the GDS alone, five
-       ``sg13g2_antennanp`` in the keep-out, each joined on its wire's own
-       layer, cleared the stricter deck. The fix for the next build: the
-       flow reads a run-time copy of the SRAM's LEF in which each pin's
-       gate area is lowered by its macro metal divided by 200, so that its
-       check flags exactly the pins whose wire and macro metal together
-       break the rule. On a scratch build of the partition with that copy,
-       the check flagged exactly these five pins, the global-route repair
-       cut three runs with Metal4 jumpers and gave two nets diodes, and
-       the stricter deck read no marker (setup +0.140 ns, 35 more cells).
-       The route stage should also stop on an antenna count left after its
-       repair rounds, which it now only reports.
-     - stricter antenna deck on the partition's GDS, record Release 1.1,
-       fourth release build (sections Stricter antenna deck on SRAM0's
-       pins and Scratch run)
+     - Fixed in release 1.2 in metal: four nets routed again, three with a
+       Metal4 jumper beside the pin, and the SRAM0 strip's spare diode on
+       ``A_WEN``, whose driver joins only through Metal5. The flow now
+       reads the SRAM's LEF with each gate area lowered by the pin's own
+       metal over 200, the metal-ECO stage sets the same models on a
+       routed database, and the route, ECO and metal-ECO stages stop on an
+       antenna violation left after repair. Sign-off's antenna check
+       leaves the macro's metal out, so the stricter deck stands in
+       (``make antenna-layers-LEVEL``).
+     - ``make antenna-layers-LEVEL`` (fails on release 1.1's partition,
+       passes on both ECO layouts), records Release 1.2, partition and top
+   * - bc
+     - Sign-off's DRC with the kit's density rules fails on release 1.1 at
+       both levels, which hold no fill: global Activ 29.98% against 35%
+       (AFil.g), global Metal1 to Metal5 29.6% or less against 35% (Mn.j),
+       Metal2 to Metal5 in 800 um windows (MnFil.h), TopMetal1 7.78% against
+       25% (TM1.c) and TopMetal2 0% (TM2.c).
+     - serious (manufacturing)
+     - Not met in release 1.2. Activ is a base layer, TopMetal1 carries the
+       grid and is frozen, and TopMetal2 is the chip's, so no metal-only
+       change can meet AFil.g, TM1.c or TM2.c. A fill step for Metal1 to
+       Metal5 on the GDS alone met Mn.j and MnFil.h on Metal1 to Metal4, but
+       Metal5, kept off the reserved tracks and the SRAMs, reached 29.18%.
+       Sign-off extracts from the database, so the fill's coupling is not
+       timed: an estimate with the fill taken as grounded cost the top's
+       worst path 0.10 ns and the partition's 0.52 ns, past both margins.
+       The layout rules state the density rules for the chip, to be met
+       before tape-out. Fill with timing that sees it waits for a
+       full-layer release.
+     - density probe of sign-off's DRC on release 1.1 and on filled
+       copies, record Release 1.2, top
+   * - bd
+     - The top's gates on nets that leave a partition or enter from a port
+       read over 200 under the stricter reading while ``check_antennas``
+       passes them: ``hold15998/A`` 201.7 on ``ahb_hwdata[20]``, a port net
+       with no diffusion in the block (the kit's own deck flags it too),
+       ``place13982/A`` 201.0 with 2.20 um2 of ``u_partition2``'s Metal3
+       that the abstract does not show, and ``place14468/A`` 200.4. The
+       check counts routed metal from Via1 up, not a cell's own Metal1 pin.
+       The 220 that earlier notes let stand is the sign-off command's
+       guidance, not the kit's.
+     - minor (manufacturing)
+     - Fixed in release 1.2: a spare diode on ``ahb_hwdata[20]`` and the
+       other two nets routed again with the stage's jumper repair. The
+       stand-in reads the whole top, partitions included, against 200.
+     - ``make antenna-layers-thp_top``, record Release 1.2, top
+   * - be
+     - The flow's port budgets took the mean clock arrival with the late
+       derate on both sides, so an output's setup was timed against a
+       capture clock 5% late where sign-off derates its reference register
+       early: on release 1.1's top the flow read ``ahb_hrdata[19]`` at
+       +0.112 ns and sign-off at +0.015 ns.
+     - minor
+     - Outputs take the early derate for setup and the late one for hold
+       in the flow's mode, inputs as before. On the same database the flow
+       now reads -0.049 ns there, 0.06 ns on the safe side.
+     - record Release 1.2, top (section Trials)
+   * - bf
+     - The partition's abstract, which the top's flow reads, obstructs
+       Metal1 to Metal5 only up to 1,001.92 um of the partition's
+       1,013.04 um height, and the top's router uses the band above inside
+       the partitions' outlines (a top Metal3 wire at y 4,165.04 um inside
+       ``u_partition0``). Sign-off's DRC at the top takes the partition as a
+       black box, so a top wire there against the partition's own metal
+       would go unseen.
+     - minor
+     - Not changed in release 1.2, whose top routes as release 1.1's did.
+       The top's DRC with the partitions read flat, on a copy filled for
+       the density probe, found nothing in the band but fill spacing, so
+       no top wire meets the partition's metal there. The next full-layer
+       build writes the abstract's obstructions over the whole outline.
+       The top's own LEF, which the chip reads, obstructs its whole
+       outline.
+     - flat DRC of a filled top copy, record Release 1.2, top
+   * - bg
+     - The RTL and bench change of release 1.2 was made in ``rtl/`` and
+       ``tb/`` alone, where an ECO release must carry it as a patch that
+       make applies to a copy, so the release's sources could drift from
+       the change that the top's patch implements.
+     - serious
+     - ``eco/release_1_2_rtl.patch``, written by ``make eco-rtl-patch``
+       against release 1.1's sources, is applied by ``make signoff`` to a
+       copy of the base's ``rtl/`` and ``tb/`` and held equal to the
+       project's, and the top's resynthesis reads the patched copy.
+       ``rtl/`` keeps the change for the next full-layer build.
+     - ``make release-rtl`` (fails on a patch with the ID changed, passes
+       on the committed one)
+   * - bh
+     - Firmware that polled an earlier commit leaves COMMIT_DONE set. If
+       it then enables bit 2, ``irq`` rises at once and the first commit by
+       interrupt is taken as landed about 165 ns before its SRAM write is
+       confirmed. No coefficient is corrupted, since a staging write then
+       gets ERROR.
+     - minor
+     - The integration notes clear COMMIT_DONE (a write of 0x4) before the
+       enable is set.
+     - integration notes, section Coefficient commit
+   * - bi
+     - With bits 31:8 of ID constant and bits 7:0 zero for a full-layer
+       release, the next full-layer build would read as release 1.1.
+     - minor
+     - Bits 15:8 are BASE_REVISION, raised by the next full-layer release,
+       whose RTL sets METAL_REVISION back to 0.
+     - interface notes, section Registers
+   * - bj
+     - The plan offered a spare tie-high as a constant 1. In the base its
+       output has no net, and sign-off's ``frozen`` check counts it as a
+       cell added once it has one (top trial t5, ``cells_added: 1``).
+     - minor
+     - A metal ECO takes a constant 1 from a design tie-high nearby, as the
+       top's patch does with ``net109``. The plan's table says so.
+     - record Release 1.2, top (trials t5 and t6)

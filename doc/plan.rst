@@ -1076,7 +1076,9 @@ qualifier, an extra pipeline bit or an enable on a clock gate.
      - a repeater on a rewired net
    * - ``sg13g2_tiehi`` (``high``)
      - 1
-     - a constant 1, for a reset pin or an enable
+     - none in a metal ECO: with no net on its output in the base,
+       sign-off's frozen check counts it as a cell added once it has one,
+       so a constant 1 comes from a design tie-high nearby
    * - ``sg13g2_antennanp`` (``diode``)
      - 1
      - an antenna diode for a rerouted net
@@ -1105,7 +1107,8 @@ of another clock lies within 250 um of the cluster's centre: the cluster's
 second flop then takes that clock. The flow chooses the clocks once the
 registers are placed, tracing each register's clock pin through buffers and
 clock gates to its port. At the top 10 of the 30 clusters hold an ``hclk``
-flop, the five of the north strip and five at the west column's north end.
+flop, the five of the north strip, three at the west column's north end
+and two at the east column's.
 The
 spare clock gate's clock pin is tied instead, because an idle gate on the
 tree would leave an empty gated branch for the builder. A gate that an ECO
@@ -1248,12 +1251,74 @@ a black box only with the partition's own passing report of the same GDS.
 The ECO release then applies the patch to a copy and runs sign-off with a
 configuration of its own: the same limits, a ``[frozen]`` table whose start
 is the base database and which keeps the base layers, pins and outline,
-and the ECO's own targets. An RTL change that the patch implements comes
-as a patch of its own, applied by make to a copy of the RTL. The netlist
-resynthesised from that copy is then sign-off's synthesised netlist, which
-equivalence compares with the patched layout's netlist, register by
-register. A used spare flop is matched to its RTL register as equivalence
-matches any renamed register.
+and the ECO's own targets. The base keeps its release's RTL and scripts in
+its own checkout, so the project's ``rtl/`` holds the changed RTL, which is
+also the source of the next full-layer build. The top resynthesised from it
+is sign-off's synthesised netlist, which equivalence compares with the
+patched layout's netlist, register by register. A used spare flop is
+matched to its RTL register as equivalence matches any renamed register.
+
+Release 1.2: metal revision 1 of release 1.1
+--------------------------------------------
+
+Release 1.2 changes metal alone on release 1.1's base layers, at both
+levels. Its ID register reads 0x54480101, the low byte counting the metal
+revision.
+
+The partition's patch repairs the five SRAM0 inputs that break the antenna
+rule when each layer counts only the diffusion joined at or below it
+(design review case bb). Four address nets are routed again with their pins
+unchanged, and the stage's jumper repair cuts the three runs still over the
+rule with a Metal4 jumper beside the pin. ``A_WEN``'s driver joins only
+through Metal5, and a jumper over its Metal4 run would need TopMetal1, so
+the diode of the SRAM0 strip's nearest cluster (``spare_17_diode``) joins
+that net on Metal2. Six nets change, and no cell.
+
+The top's patch adds COMMIT_DONE (IRQ_STATUS bit 2), its enable (IRQ_ENABLE
+bit 2) and the revision bit of the ID register from the spares of three
+clusters. COMMIT_PENDING falls in the cycle after the commit requester sees
+its request and the synchronised acknowledge together, so that pair sets
+the flag, and the requester's synchroniser, which resets to 1 on a flop that
+resets to 0, gives the acknowledge inverted.
+
+.. list-table:: Spares used at the top
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - cluster
+     - cells
+     - function
+   * - 11 (78.7, 4,131.5)
+     - ``inv_0``, ``nor2``, ``buf4``
+     - the set term beside the requester, and its repeater
+   * - 25 (311, 4,237)
+     - ``flop_1``, ``nand2``, ``a21oi``, ``inv_1``; ``mux2``, ``nor2``,
+       ``inv_0``; ``buf4``; ``diode``
+     - ``commit_done`` and its next state (set wins over a write of 1);
+       the new term of ``irq``; the scan branch; the diode on
+       ``commit_done``
+   * - 26 (636, 4,241)
+     - ``flop_1``, ``mux2``; ``inv_0``, ``a21oi``, ``nand2``, ``o21ai``,
+       ``inv_1``; ``xor2``, ``nor2``; ``buf4``; ``diode``
+     - ``irq_enable[2]`` and its load mux; read data bit 2; read data
+       bit 0; the repeater of ``irq``'s old next state; the diode on
+       ``ahb_hwdata[20]``
+
+Each new read-data term is ANDed, inverted, into an input of the read
+mux's last gate that has over 2 ns of slack (``_15054_/C`` for bit 2,
+``_15111_/C`` for bit 0), not the critical input, which keeps the AHB
+output paths as they were. The two spare flops take their resets from the
+slave's reset buffers, and each joins the ``hclk`` chain after a
+neighbour on its own leaf net (618 to 620 flops). The patch also repairs
+the three top gates over the antenna rule under the same reading
+(``hold15998``, ``place13982``, ``place14468``): a spare diode on
+``ahb_hwdata[20]``, whose net holds no diffusion in the block, and the two
+other nets routed again.
+
+Using the ``hclk`` flops of clusters 25 and 26 leaves 240 ``hclk``
+registers of the north strip's west half (x 10 to 727 um) farther than
+250 um from a free ``hclk`` spare flop. A later revision that needs an
+``hclk`` flop there takes one from cluster 11 or 27 over a longer wire.
 
 Verification
 ============
@@ -1280,8 +1345,9 @@ through every chain, the four-state reset check and the rule reports.
    * - idle
      - long idle periods and single tones, with constant latency
    * - commits
-     - commits in service, a read and a write of the same tone in one cycle,
-       whole old or whole new set per symbol
+     - commits in service, loaded by the COMMIT_DONE interrupt, a read and a
+       write of the same tone in one cycle, whole old or whole new set per
+       symbol
    * - resets
      - each reset alone and both together at minimum length, in mid-traffic,
        in each cycle of every handshake and with an access in the first cycle
@@ -1293,5 +1359,8 @@ through every chain, the four-state reset check and the rule reports.
    * - vectors
      - bit-exact arithmetic at every bit loading, gain and saturation edge
    * - ahb
-     - register map, access rules and ERROR responses, and both resets with
-       ``test_mode`` at 1
+     - register map, access rules and ERROR responses, both resets with
+       ``test_mode`` at 1, and COMMIT_DONE: set at the edge at which
+       COMMIT_PENDING falls, cleared by a write of 1, set winning over a
+       write of 1 in the same cycle, masked by its enable with ``irq`` one
+       ``hclk`` later, and each reset during a pending commit

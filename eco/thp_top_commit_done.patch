@@ -110,8 +110,8 @@ connect spare_26_nor2/Y read_0_term_n
 connect _15111_/C read_0_term_n
 
 # SCAN
-# Each flop joins the hclk chain between two neighbours on its own leaf
-# net, so that the chain grows from 618 to 620 flops. The hold delay cell
+# Each flop joins the hclk chain after a neighbour on its own leaf net, so
+# that the chain grows from 618 to 620 flops. The hold delay cell
 # that fed overrun_count[28] now follows commit_done, through the buffer of
 # cluster 25: joined to commit_done's long net, the delay cell's input was
 # left on a Metal3 island of its own, at 228 against the antenna rule of 200.

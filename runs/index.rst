@@ -383,6 +383,51 @@ routing overflow where a trial was run. DRC is not run before routing.
      - 0
      - 0
      - 431,838 (routed)
+   * - Release 1.2, partition (trial t1: reroute of all five nets)
+     - thp_partition
+     - metal ECO (stopped: FLW-0124, A_WEN at 456 against 200)
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - 383,404
+   * - Release 1.2, partition (final trial)
+     - thp_partition
+     - metal ECO, sign-off SIGNOFF PASS (--release)
+     - +0.099
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 383,404
+   * - Release 1.2, top (trials t1 to t4)
+     - thp_top
+     - metal ECO (stopped: FLW-0124, one or two antenna violations)
+     - 
+     - 
+     - 
+     - 
+     - 0 (router)
+     - 431,838
+   * - Release 1.2, top (trial t5)
+     - thp_top
+     - sign-off, SIGNOFF FAIL (goals: cells_added 1)
+     - +0.014
+     - 0
+     - +0.028
+     - 0
+     - 0
+     - 431,838
+   * - Release 1.2, top (trial t6)
+     - thp_top
+     - sign-off, SIGNOFF PASS (--release)
+     - +0.014
+     - 0
+     - +0.028
+     - 0
+     - 0
+     - 431,838
 
 The release build of release 1.1, as routed: the partition, and the top
 with its four partitions (record Release 1.1).
@@ -409,3 +454,12 @@ partitions (record Release 1.1, fourth release build). Its partition is the
 third build's, byte for byte.
 
 .. image:: images/top_release_1_1_fourth_final.png
+
+The changed nets of release 1.2's trials: the partition's five SRAM0
+inputs under SRAM0 (record Release 1.2, partition), and the top's north-west
+corner with the new flags, the read data and the antenna repairs (record
+Release 1.2, top, trial t6).
+
+.. image:: images/eco_1_2_partition_changed_nets.png
+
+.. image:: images/eco_1_2_top_changed_nets.png

@@ -13,6 +13,12 @@ never saw them.
 Release 1.2 repairs them with metal alone, on release 1.1's routed
 partition (commit 8a7070d, the fourth release build's databases).
 
+.. image:: images/eco_1_2_partition_changed_nets.png
+
+The picture shows the five nets below SRAM0 (``make
+eco-picture-thp_partition``), from the drivers east of the keep-out to the
+pins on SRAM0's south edge.
+
 Flow changes
 ------------
 
@@ -162,6 +168,13 @@ thp_partition_eco: 31 passed; not applicable: levels, faults, record``.
 ``frozen`` passed its eight items with cells_added, cells_removed,
 cells_resized and cells_moved at 0 and nets_rerouted 6 (the five nets and the
 diode's former tie net). DRC ran without the kit's density rules.
+
+The stage was run again once it traced the scan chains and reported the
+changed nets' coupling: the database and DEF were byte for byte the same,
+and its scan report gives the four chains their 583 flops. On the release
+1.2 RTL the configuration passed again (``SIGNOFF PASS thp_partition_eco: 31
+passed``, the recorded figures within their bars) and ``signoff run
+--release`` passed.
 
 Each new stop of the flow was seen to fire once on a bad input: FLW-0133 on
 the base read with the lowered models, FLW-0134 to FLW-0136 on LEF copies

@@ -6,9 +6,9 @@ IRQ_ENABLE bit 2) and the metal revision in the ID register (0x54480101) to
 release 1.1's top, with the spare cells and metal alone. The patch is
 ``eco/thp_top_commit_done.patch``, applied by ``make metal-eco`` to the
 fourth release build's top (commit 8a7070d) against the partition's own
-metal-only ECO (``runs/release_1_2_partition_eco.rst``). The RTL change and
-the bench that failed on release 1.1's RTL are in
-``runs/release_1_2_commit_done_bench.rst``.
+metal-only ECO (record Release 1.2, partition). The RTL change and the
+bench that failed on release 1.1's RTL are in the record Release 1.2:
+COMMIT_DONE interrupt, bench before RTL.
 
 .. image:: images/eco_1_2_top_changed_nets.png
 
@@ -189,14 +189,76 @@ flops of the north strip's two western clusters among them. Every
 register still lies within 250 um of a cluster with a flop on its clock, as
 ``make spare-distance-thp_top`` measures, a used flop's cluster counting by
 its place. Counted against free ``hclk`` spare flops only, 240 ``hclk``
-registers in the middle of the north strip lie farther than 250 um; the
-next revision that needs an ``hclk`` flop there takes one from cluster 11,
-24, 27 or 28.
+registers of the north strip's west half (x 10 to 727 um) lie farther
+than 250 um; the next revision that needs an ``hclk`` flop there takes one
+from cluster 11 or 27.
+
+Project checks on the trial databases
+-------------------------------------
+
+The release build's checks (``RELEASE_CHECKS`` of the Makefile) were run on
+the partition's final trial and the top's t6, with their sign-off runs, in
+a copy of the project. The scan-shift checks ran last, once the partition's
+stage had written its scan report. Every one passed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - check
+     - result
+   * - four-state
+     - pass, ID reads 0x54480101
+   * - scan shift, both levels, and its test
+     - pass: 20 chains traced as the ECO's scan report gives them, the
+       ``hclk`` chain 620 flops, and 4 x 583 in the partition
+   * - rule reports, both levels, and their test
+     - pass
+   * - flat timing and its test
+     - pass: setup +0.014 ns (``ahb_hrdata[14]``), hold +0.028 ns
+   * - clock tree
+     - pass: ``clk`` insertion 3.202 ns and skew 0.459 ns at slow, as
+       release 1.1
+   * - utilisation and its test
+     - pass, 53.80%
+   * - cell counts, both levels, and their test
+     - pass: 23 spares in use at the top (332 um2) counted as logic, the
+       free spares 2.85% of the logic cell area; one at the partition
+   * - spare distance, both levels, and its test
+     - pass: farthest register 241.7 um (``clk``), 241.5 um (``hclk``)
+   * - current density, both levels, and its test
+     - pass, largest ratio 0.486 at the top
+   * - scan timing and its test
+     - pass: scan-enable hold +1.172 ns, capture hold +0.028 ns flat
+   * - antenna stand-in, both levels, and its test
+     - pass: no marker at either level
+   * - clock-branch test
+     - pass
+
+The hand-off scripts built the set from the two trial folders (21 files)
+and ``check_views`` passed, with 360 and 540 spares in every netlist and
+SPEF; the pin order file is the same as release 1.1's.
+
+Density and fill
+----------------
+
+Release 1.1 holds no fill, and sign-off's DRC runs without the kit's
+density rules. With ``[decks] density = true`` on release 1.1's partition,
+DRC failed AFil.g (Activ 29.98% against 35%), M1.j to M5.j, the Metal2 to
+Metal5 window rules, TM1.c and TM2.c. A scratch fill step for Metal1 to
+Metal5 on the GDS alone (``scripts/metal_fill.py``: the kit's filler
+shapes, off the reserved tracks, the macros and the pins) brought Metal1 to
+Metal4 to 40.7% to 44.2% and their windows above 25%, but Metal5 only to
+29.18% at the partition and 33.87% at the top. Activ and TopMetal1 cannot
+change in a metal revision, and TopMetal2 is the chip's. Sign-off extracts
+from the database and does not see fill: an estimate of its coupling, with
+the fill taken as grounded beside, above and below the worst paths' wires,
+turned the top's +0.015 ns into -0.089 ns and the partition's +0.099 ns
+into -0.416 ns. Release 1.2 therefore adds no fill (design review case bc).
 
 Not run here
 ------------
 
-- The project's checks on these databases and the hand-off from them are
-  runs of the release build.
-- The kit's density rules: release 1.1 holds no fill, and metal fill is not
-  added (design review case bc).
+- A clean ``make signoff`` of release 1.2 (section Release 1.2 of the
+  README).
+- Fill and the density rules on the patched layouts.

@@ -19,11 +19,40 @@ review of the plan in `doc/design_review.rst`.
 
 ## Status
 
+Release 1.2, metal revision 1 of release 1.1, is built and signed off on
+trial runs but not yet from a clean checkout. It adds the COMMIT_DONE
+interrupt (IRQ_STATUS and IRQ_ENABLE bit 2) and the metal revision in the
+ID register (0x54480101) at the top, and repairs SRAM0's five input
+antennas in the partition (design review case bb), both in metal alone on
+release 1.1's base layers. On the trials (`runs/release_1_2_top_eco.rst`,
+`runs/release_1_2_partition_eco.rst`):
+
+- `signoff/thp_partition_eco.toml`: SIGNOFF PASS (31 checks), and
+  `--release` passes. Cells added, removed, resized and moved 0, 6 nets
+  rerouted. Setup +0.099 ns, hold +0.033 ns, as the base.
+- `signoff/thp_top_eco.toml`: SIGNOFF PASS (31 checks), against the top
+  resynthesised from the changed RTL (equiv 2,869 of 2,869 registers). No
+  cell changed, 97 nets rerouted. Setup +0.014 ns (`ahb_hrdata[14]`), hold
+  +0.028 ns; the changed ports `ahb_hrdata[0]`, `ahb_hrdata[2]` and `irq`
+  read +0.553, +0.067 and +3.837 ns.
+- The antenna stand-in (`make antenna-layers-LEVEL`) reads no marker on
+  either ECO layout, against 52 and 80 on release 1.1's.
+- The bench's new checks failed on release 1.1's RTL in four runs and pass
+  on the changed RTL, with coverage and mutants at their bars
+  (`runs/release_1_2_commit_done_bench.rst`).
+
+Release 1.2's `make signoff` (section Release 1.2) has not yet run from a
+clean checkout, so the project's checks on the patched databases and the
+hand-off from them stand on the trial runs named there. The kit's density
+rules are not met (design review case bc): release 1.1 has no fill, Activ
+and TopMetal1 cannot change in a metal revision, and metal fill that
+sign-off does not time would cost more than the setup margins.
+
 Release 1.1 is signed off. Its fourth release build
 (`runs/release_1_1_fourth_build.rst`), `make signoff` in a fresh clone at
-8a7070d with `build/` empty and 8 threads, gives SIGNOFF PASS at both
-levels and passes every project check; `signoff run --release` passes at
-both levels, and the hand-off checks pass. signoff/pending is empty.
+8a7070d with `build/` empty and 8 threads, gives SIGNOFF PASS at both levels and passes every project check;
+`signoff run --release` passes at both levels, and the hand-off checks
+pass.
 
 - The partition: SIGNOFF PASS (30 checks), the third build's databases
   byte for byte. Setup +0.099 ns, hold +0.034 ns.
@@ -35,9 +64,22 @@ both levels, and the hand-off checks pass. signoff/pending is empty.
   116 ps, now that every partition pin buffer stays `sg13g2_buf_16`
   (design review case ba). Flat timing: setup +0.015 ns, hold +0.028 ns.
 
-The top's setup margin at sign-off is thin (Open, below), and a stricter
-reading of the kit's antenna deck finds five SRAM0 inputs in the partition
-over the rule, which the sign-off command and the flow pass (Open, case bb).
+Closed in release 1.2:
+
+- SRAM0's input antennas (case bb), in metal on release 1.1's partition:
+  four nets routed again, three with a Metal4 jumper beside the pin, and
+  the SRAM0 strip's spare diode on `A_WEN`. The flow reads the SRAM's LEF
+  with each gate area lowered by the pin's own metal over 200, so its check
+  and repair see these pins in the next full-layer build, and the route,
+  ECO and metal-ECO stages stop on an antenna violation left after repair.
+- The top's three gates over 200 under the same reading (case bd): a spare
+  diode on `ahb_hwdata[20]`, whose net holds no diffusion in the block, and
+  two nets routed again. The 220 that release 1.1's notes let stand is the
+  sign-off command's guidance, not the kit's, whose rule is 200.
+- The flow's port budgets at the top now derate the mean clock arrival as
+  sign-off derates its reference register on each side of the check (case
+  be): the flow reads `ahb_hrdata[19]` of release 1.1 at -0.049 ns where
+  sign-off reads +0.015 ns, on the safe side, where it read +0.112 ns.
 
 Closed in release 1.1:
 
@@ -109,42 +151,37 @@ Closed in release 1.1:
 
 Open:
 
-- Antennas on SRAM0's inputs in the partition (design review case bb). A
-  copy of the kit's antenna deck that counts, at each layer, only the
-  diffusion joined at or below it reads 255.8, 238.1 and 240.5 on Metal2
-  at `A_ADDR[7]`, `A_ADDR[0]` and `A_ADDR[4]`, and 207.8 and 201.9 on
-  Metal4 at `A_ADDR[3]` and `A_WEN`, against 200 (the kit's guidance lets
-  220 stand). Their drivers stand east of the north-west keep-out, and
-  each net crosses it in one run of 178 to 192 um on the pin's layer. The
-  kit's deck and the sign-off command pass them, since they count the
-  driver at every layer, and the flow's check leaves out the macro's own
-  metal on the pin. A scratch build of the partition whose flow reads the
-  SRAM's LEF with each gate area lowered by the pin's own metal over 200
-  flagged exactly these five pins, repaired them with jumpers and diodes,
-  and read no marker under the stricter deck (setup +0.140 ns). That
-  change touches every stage's input and waits for the next full build
-  (`runs/release_1_1_fourth_build.rst`, sections Stricter antenna deck on
-  SRAM0's pins and Scratch run). The route and ECO stages report an
-  antenna count left after their repair rounds without stopping on it. On the top's GDS the same deck reads the partition's
-  markers and three top gates at 200.4 to 201.7, within the 220 that the
-  kit's guidance lets stand.
-- The top's setup margin at sign-off is +0.015 ns in the fourth build, on
-  the AHB output `ahb_hrdata[19]` (+0.040 ns in the third, +0.149 ns in
-  the second). The flow's last ECO round read +0.112 ns on the same port:
-  its AHB budgets count from the mean `hclk` arrival and sign-off's from
-  the register nearest it, so the flow cannot see the last 0.1 ns.
+- Release 1.2 has not been built from a clean checkout (section Release
+  1.2); its figures come from trial runs on release 1.1's fourth build.
+- The kit's density rules (case bc). Release 1.1 has no fill. Activ
+  (AFil.g, 29.98% against 35%) is a base layer, TopMetal1 (TM1.c) carries
+  the frozen grid and TopMetal2 (TM2.c) is the chip's, so a metal revision
+  cannot meet them. A fill step for Metal1 to Metal5 on the GDS alone
+  (`scripts/metal_fill.py`, not in the release flow) met the Metal1 to
+  Metal4 rules, but Metal5 stayed at 29.18%, and an estimate of its coupling,
+  which sign-off does not extract, cost the top's worst path 0.10 ns and the
+  partition's 0.52 ns. The layout rules state density for the chip, before
+  tape-out. Fill that timing sees waits for a full-layer release.
+- The top's setup margin at sign-off is +0.014 ns on the ECO trial
+  (`ahb_hrdata[14]`) and +0.015 ns in release 1.1 (`ahb_hrdata[19]`). The
+  router moved wires beside the patch's new ones, which cost
+  `ahb_hrdata[14]` 8 ps on a path that the patch does not change.
+- The route stage now stops on an antenna violation left after its repair.
+  Release 1.1's top left one there, which its ECO stage cleared, so the
+  next full-layer build can stop at the top's route stage.
+- After release 1.2, 240 `hclk` registers of the north strip's west half
+  lie farther than 250 um from a free `hclk` spare flop; clusters 11 and 27
+  keep theirs.
 - The north-west corner of `u_partition0` (case ay) is still where the
   top's router works longest: 25 violations were left after its seventh
-  iteration in the fourth build (48 in the third). A 40 um keep-out round
-  the corner stopped the global router on `GRT-0183` in a scratch run and
-  was not taken.
+  iteration in release 1.1's fourth build (48 in the third). A 40 um
+  keep-out round the corner stopped the global router on `GRT-0183` in a
+  scratch run and was not taken.
 - The partition's worst setup path since its second build is a
   multiplier register at +0.099 ns (+0.265 ns, the SRAM0 read path, in
   release 1.1), launched from a register at the end of a tree branch that
   wanders nine buffers south-west under the gain SRAM. The SRAM0 read
   path widened to +0.453 ns.
-- Margins that a later change can use up: the top's spares are 2.96% of
-  the logic cell area against a 3% bar, and its setup margin is above.
 - The partition's SDC keeps its port budgets at the register that
   `at_mean_arrival` names in the flow's sessions. The top's fixed-number
   form was tried: OpenSTA holds one input delay a port and edge, so the
@@ -194,7 +231,8 @@ as a goal.
 | partition standard-cell utilisation | 53%, within one 15.12 um step (51.29% to 54.83%) | 53.80% routed with the spares (383,404 um2 of cells) | utilisation script, release 1.1 fourth build, 8a7070d |
 | spare cells, every register within 250 um of a cluster | at most 250 um | partition 187.7 um; top 241.7 um (`clk`), 241.5 um (`hclk`) | spare-distance script, release 1.1 fourth build, 8a7070d |
 | spare area | 1% to 3% of the logic cell area | partition 1.92% (20 clusters, 5,879 um2); top 2.96% (30 clusters, 8,818 um2) | cell-count script, release 1.1 fourth build, 8a7070d |
-| metal-only ECO stage | a neutral patch passes frozen, equiv, routing, DRC, LVS and slack; a resize fails frozen | neutral patch: frozen, equiv, routing, DRC, LVS and slack pass (DRC without its density rules); resize: frozen fails on `base_layers` | ECO stage qualification on release 1.1's top |
+| metal-only ECO, release 1.2 | no cell added, removed, resized or moved; sign-off passes | partition: 0 cells changed, 6 nets rerouted, SIGNOFF PASS, setup +0.099 ns, hold +0.033 ns; top: 0 cells changed, 97 nets rerouted, SIGNOFF PASS, setup +0.014 ns, hold +0.028 ns | ECO trials on release 1.1's fourth build, patches of b7516c7 (records Release 1.2, partition and top) |
+| antennas, each layer counting only the diffusion joined at or below it (stand-in) | at most 200, the kit's rule | release 1.1: 52 markers (partition), 80 (top), worst 255.8; release 1.2 trials: none at either level | antenna stand-in, release 1.1 fourth build and release 1.2 trials |
 | partition outline | about 1.6:1, die area goal 1,614,000 to 1,664,000 um2 | 1,617.6 x 1,013.04 um (1.60:1, 1,638,694 um2) | partition sign-off, release 1.1 fourth build, 8a7070d |
 | top outline | partitions stacked north to south, die area goal 8,315,000 to 8,552,000 um2 | 1,950.24 x 4,324.32 um (8,433,462 um2) | top sign-off, release 1.1 fourth build, 8a7070d |
 | channels between partitions | at most 60 um | 30.24 um | top floorplan |
@@ -242,6 +280,7 @@ parasitics of the last sign-off run of each level.
 | `make handoff-check` | the hand-off views agree: pins, directions and widths in the LEF, every Liberty, the netlist and the pin order; the LEF's size; every Liberty loads; the spare instances of each level in its netlist and every SPEF | pass (release 1.1, fourth build: 21 files; 360 and 540 spares) |
 | `make ir-sources-LEVEL` | writes the IR feed points that sign-off reads, which sign-off holds to the committed list | |
 | `make fingerprint-LEVEL` | writes a digest of the level's base layers, which an ECO release's rebuilt base must match | partition 57,084 instances, sha256 44d7b524...; top 121,121 instances, sha256 6e6db3ac... (release 1.1, fourth build; full digests in `runs/release_1_1_fourth_build.rst`) |
+| `make antenna-layers-LEVEL` | the stricter reading of the kit's antenna deck (each layer counting only the diffusion joined at or below it, a macro pin's own metal included) on a level's GDS, every marker named by gate, against 200; stands in where sign-off's antenna check leaves the macro's metal out | fails on release 1.1 (52 markers in the partition, 80 at the top), passes on both release 1.2 trial layouts |
 | `make spare-map-LEVEL` | draws the spare clusters over the level's macros and registers | `runs/images/spare_map_*.png` |
 
 No constraint limits the slew on clock paths (`set_max_transition
@@ -286,12 +325,44 @@ the reference model and the rule generator.
 | `make floorplan-check` | holds the placed partition to the floorplan and scan targets, and shows the check failing on damaged inputs |
 | `make ci` | what `.ci/run` runs on every landing: test, the four-state check, the clock-branch test, partition placement, early sign-off (the top against the placed partition abstract), the floorplan check and the flow's failure checks, each with its bad-input test |
 | `make rules` | writes the manufacturability rule set again from the installed kit |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command at each level, then the project's checks above; 3 hours 24 minutes on 8 threads in the fourth release build of release 1.1, with a second build beside it for two hours |
-| `make handoff` | the hand-off set in `build/handoff/` from the final databases, with its manifest (`make handoff-check` holds it together) |
-| `make metal-eco ECO_LEVEL=... ECO_PATCH=... ECO_BASE=... ECO_BUILD=...` | a metal-only patch applied to a routed database, with its GDS, netlist, parasitics and views in a build folder of its own; `signoff/thp_top_eco.toml` signs it off against its base |
+| `make signoff` | release 1.2: release 1.1 rebuilt from 8a7070d under `build/base` (its own `make signoff`), both levels' base fingerprints held to `eco/release_1_1_base.txt`, the RTL patch checked, both metal-only patches applied and signed off (`signoff/thp_partition_eco.toml`, `signoff/thp_top_eco.toml`), then the project's checks on the patched databases; verdicts in `build/project_checks.txt`, run time in `build/signoff_time.txt` |
+| `make full-signoff` | the next full-layer build: every level from a clean checkout to GDS with the changed RTL, the sign-off command at each level, then the project's checks; release 1.1's build took 3 hours 24 minutes on 8 threads |
+| `make handoff` | the hand-off set in `build/handoff/` from release 1.2's patched databases, with its manifest (`make handoff-check` holds it together) |
+| `make metal-eco ECO_LEVEL=... ECO_PATCH=... ECO_BASE=... ECO_BUILD=...` | a metal-only patch applied to a routed database, with its GDS, netlist, parasitics, scan report and views in a build folder of its own |
+| `make antenna-layers-LEVEL` | the antenna stand-in: the kit's antenna deck, rewritten at run time to count at each layer only the diffusion joined at or below it, on the level's GDS (`ANTENNA_GDS` for another), judged against the kit's rule of 200 |
+| `make eco-picture-LEVEL` | an ECO's changed nets over its routed database, as a picture |
+| `make eco-rtl-patch` | writes `eco/release_1_2_rtl.patch`, the RTL and bench of release 1.2 against release 1.1's |
 
 All outputs go to `build/`. Keep `build/` a link to a cache folder outside the
 checkout if several checkouts share a machine.
+
+## Release 1.2
+
+Release 1.2 is metal revision 1 of release 1.1: release 1.1's base layers
+(cells, fill, places and orientations at both levels) with new metal. The
+partition's patch is `eco/thp_partition_antenna.patch` and the top's
+`eco/thp_top_commit_done.patch`, applied by the metal-ECO stage; the RTL
+and bench change is in `rtl/` and `tb/`, and `eco/release_1_2_rtl.patch`
+carries it against release 1.1's sources, which the build applies to a copy
+and holds equal to `rtl/` and `tb/`. The plan's section on release 1.2
+lists the spares used. From a clean clone, with `build/` empty:
+
+```
+make signoff     # release 1.1 rebuilt and signed off, both patches, their sign-off, the project's checks
+make handoff     # the hand-off set in build/handoff/ from the patched databases
+make handoff-check
+```
+
+No such run has been made yet. Its figures so far come from trials on a
+copy of release 1.1's fourth build with the committed patches: the
+partition's final trial and the top's sixth (`runs/release_1_2_*.rst`).
+On those databases sign-off passed both ECO configurations, `--release`
+passed the partition's, and the antenna stand-in read no marker. The
+project's checks were run on them as far as listed in the top's record.
+
+Release 1.1 itself stays buildable from its commit:
+`git archive 8a7070d | tar -x -C DIR`, then `make signoff` in DIR, which
+is what release 1.2's `make signoff` does under `build/base`.
 
 ## Release 1.1
 
