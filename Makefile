@@ -101,6 +101,25 @@ antenna-layers-%: $(if $(ANTENNA_GDS),,gds-%)
 	  CHECK_WORK=$(call antenna_work,$*) CHECK_BLOCK_DATABASE=$(ANTENNA_PARTITION) \
 	  scripts/antenna_layers.sh | tee $(call antenna_work,$*)/antenna_layers.txt
 
+# Fill for Metal1 to Metal5 on a level's GDS alone, written beside it as
+# 6_final_filled.gds. It is not part of make signoff: sign-off extracts
+# from the database, so the fill's coupling would go untimed, and an
+# estimate of it cost more than the setup margins (design review case bc).
+# FILL_BUILD points it at another build folder, such as build/eco/LEVEL.
+FILL_BUILD ?=
+fill_build = $(or $(FILL_BUILD),$(BUILD_DIR)/$(1))
+fill_blocks_thp_partition := RM_IHPSG13_1P_512x64_c2_bm_bist
+fill_blocks_thp_top       := thp_partition
+
+.PHONY: metal-fill-test
+metal-fill-%:
+	klayout -b -r scripts/metal_fill.py -rd input=$(call fill_build,$*)/6_final.gds \
+	  -rd output=$(call fill_build,$*)/6_final_filled.gds -rd blocks=$(fill_blocks_$*) \
+	  -rd abstract=$(call fill_build,$*)/views/$*.lef
+
+metal-fill-test:
+	tests/metal_fill_bad_inputs.sh
+
 # Release 1.1's partition, whose SRAM0 inputs break the rule, is the base
 # that an ECO release rebuilds under build/base.
 .PHONY: antenna-layers-test

@@ -331,6 +331,7 @@ the reference model and the rule generator.
 | `make metal-eco ECO_LEVEL=... ECO_PATCH=... ECO_BASE=... ECO_BUILD=...` | a metal-only patch applied to a routed database, with its GDS, netlist, parasitics, scan report and views in a build folder of its own |
 | `make antenna-layers-LEVEL` | the antenna stand-in: the kit's antenna deck, rewritten at run time to count at each layer only the diffusion joined at or below it, on the level's GDS (`ANTENNA_GDS` for another), judged against the kit's rule of 200 |
 | `make eco-picture-LEVEL` | an ECO's changed nets over its routed database, as a picture |
+| `make metal-fill-LEVEL` | Metal1 to Metal5 fill on a level's GDS alone (`FILL_BUILD` for an ECO folder), not part of `make signoff` (design review case bc); `make metal-fill-test` shows it stopping on damaged inputs |
 | `make eco-rtl-patch` | writes `eco/release_1_2_rtl.patch`, the RTL and bench of release 1.2 against release 1.1's |
 
 All outputs go to `build/`. Keep `build/` a link to a cache folder outside the
