@@ -34,7 +34,7 @@ release 1.1's base layers. On the trials (`runs/release_1_2_top_eco.rst`,
   resynthesised from the changed RTL (equiv 2,869 of 2,869 registers). No
   cell changed, 97 nets rerouted. Setup +0.014 ns (`ahb_hrdata[14]`), hold
   +0.028 ns; the changed ports `ahb_hrdata[0]`, `ahb_hrdata[2]` and `irq`
-  read +0.553, +0.067 and +3.837 ns.
+  read +0.553, +0.067 and +3.837 ns. `--release` passes (32 checks).
 - The antenna stand-in (`make antenna-layers-LEVEL`) reads no marker on
   either ECO layout, against 52 and 80 on release 1.1's.
 - The bench's new checks failed on release 1.1's RTL in four runs and pass
@@ -357,9 +357,11 @@ make handoff-check
 No such run has been made yet. Its figures so far come from trials on a
 copy of release 1.1's fourth build with the committed patches: the
 partition's final trial and the top's sixth (`runs/release_1_2_*.rst`).
-On those databases sign-off passed both ECO configurations, `--release`
-passed the partition's, and the antenna stand-in read no marker. The
-project's checks were run on them as far as listed in the top's record.
+On those databases sign-off and `--release` passed both ECO
+configurations, every check of the release build passed (the antenna
+stand-in with no marker, scan shift with the `hclk` chain at 620 flops),
+and the hand-off scripts built and checked the set (21 files, the pin order
+unchanged).
 
 Release 1.1 itself stays buildable from its commit:
 `git archive 8a7070d | tar -x -C DIR`, then `make signoff` in DIR, which
