@@ -26,7 +26,7 @@ third release build, whose clock script failed at one pin, and case bb
 from a stricter reading of the kit's antenna deck on the partition's
 layout. Cases bc to bf come from the metal-only ECO of release 1.2, and
 cases bg to bj from a review of its section in the plan against the
-specification.
+specification, and case bk from a preview of its release build.
 
 .. list-table::
    :header-rows: 1
@@ -818,3 +818,17 @@ specification.
      - A metal ECO takes a constant 1 from a design tie-high nearby, as the
        top's patch does with ``net109``. The plan's table says so.
      - record Release 1.2, top (trials t5 and t6)
+   * - bk
+     - An ECO release rebuilds its base from the release commit and must
+       meet the recorded fingerprint. From the same inputs on 8 threads the
+       top's placement of release 1.1 came out twice as released and once
+       with three east-column buffers (``wire14975`` to ``wire14977``)
+       mirrored (MX for R180), which is a different mask.
+     - serious
+     - Not fixed in release 1.1's base, whose scripts are frozen. The
+       release build stops at the fingerprint check on such a draw, and
+       the top's stages are built again. The next full-layer build should
+       hold the mirroring step to one thread, or drop it, and show two
+       builds alike.
+     - base fingerprint check of ``make signoff``; preview build and a
+       rerun of the top's placement stage

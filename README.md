@@ -153,6 +153,15 @@ Open:
 
 - Release 1.2 has not been built from a clean checkout (section Release
   1.2); its figures come from trial runs on release 1.1's fourth build.
+- The base rebuild is not always bit for bit (case bk). A preview of
+  release 1.2's `make signoff` in a fresh clone rebuilt release 1.1's
+  partition byte for byte, but its top placement mirrored three east-column
+  buffers (`wire14975` to `wire14977`, MX where release 1.1 has R180) from
+  the same inputs on the same 8 threads. The same stage run again matched
+  release 1.1. Only the mirroring step changes an orientation without a
+  move, so it does not always repeat. A build whose base draws differently
+  stops at the top's fingerprint check, as it must, and its top stages are
+  then built again. The preview was stopped there.
 - The kit's density rules (case bc). Release 1.1 has no fill. Activ
   (AFil.g, 29.98% against 35%) is a base layer, TopMetal1 (TM1.c) carries
   the frozen grid and TopMetal2 (TM2.c) is the chip's, so a metal revision
