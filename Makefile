@@ -53,7 +53,7 @@ clock-branch-test:
 	tests/clock_branch_driver.sh
 
 # CI has no routed partition, so the top reads the placed abstract.
-ci: test four-state clock-branch-test place-thp_partition floorplan-check flow-checks-test
+ci: test four-state clock-branch-test base-stages-test place-thp_partition floorplan-check flow-checks-test
 	$(MAKE) early PARTITION_VIEW_DIR=abstract
 
 place: place-thp_partition place-thp_top
@@ -225,7 +225,7 @@ RELEASE_CHECKS := four-state release-scan-shift-thp_partition release-scan-shift
   release-spare-distance-thp_partition release-spare-distance-thp_top release-spare-distance-test \
   release-current-density-thp_partition release-current-density-thp_top release-current-density-test \
   release-scan-timing release-scan-timing-test \
-  release-antenna-layers-thp_partition release-antenna-layers-thp_top antenna-layers-test clock-branch-test
+  release-antenna-layers-thp_partition release-antenna-layers-thp_top antenna-layers-test clock-branch-test base-stages-test
 
 # RELEASE 1.2 SIGN-OFF
 # Release 1.1 rebuilt and signed off under build/base, both levels patched

@@ -4,6 +4,8 @@
 RELEASE_COMMIT    := 8a7070d51421e9c717f7249efd6baad7a96f0d7d
 RELEASE_BASE      := $(BUILD_DIR)/base
 RELEASE_DIGESTS   := $(PROJECT_ROOT)/eco/release_1_1_base.txt
+RELEASE_STAGES    := $(PROJECT_ROOT)/eco/release_1_1_stages.txt
+RELEASE_ATTEMPTS  ?= 6
 RELEASE_ECO       := $(BUILD_DIR)/eco
 RELEASE_PARTITION := $(RELEASE_ECO)/thp_partition
 RELEASE_TOP       := $(RELEASE_ECO)/thp_top
@@ -13,7 +15,7 @@ RELEASE_LOG       ?= /dev/null
 
 .PHONY: release-base-checkout release-base release-base-layout release-fingerprint release-partition \
   release-partition-signoff release-top-synth release-top release-top-signoff release-layout release-build \
-  eco-rtl-patch release-rtl
+  eco-rtl-patch release-rtl release-base-stages release-stage-digests base-stages-test
 
 # The base builds with its own settings, so no variable of this command line
 # reaches it (make passes them in the environment and in MAKEFLAGS), and on
@@ -35,6 +37,45 @@ release-base-checkout:
 	  echo $(RELEASE_COMMIT) > $(RELEASE_BASE)/release_commit.txt; \
 	fi
 
+# BASE STAGES
+# Both levels' stages from placement on, each held to release 1.1's
+# database and built again where only the mirroring step drew otherwise
+# (design review case bk). Each verdict and rerun is in build/eco, the
+# stages' make output beside it.
+release_stage_targets := place cts grt route eco finish
+release_stage_files   := 5_place.odb 6_1_cts.odb 6_2_grt.odb 6_3_route.odb 6_4_eco.odb 6_final.odb
+
+release-base-stages: release-base-checkout
+	@mkdir -p $(RELEASE_ECO)
+	@if $(PROJECT_ROOT)/scripts/base_stages.sh $(RELEASE_STAGES) $(RELEASE_BASE)/build $(RELEASE_ATTEMPTS) -- \
+	    $(base_make) > $(RELEASE_ECO)/base_stages.log 2>&1; then \
+	  result=PASS; \
+	else \
+	  result=FAIL; \
+	  tail -n 20 $(RELEASE_ECO)/base_stages.log >&2; \
+	fi; \
+	grep -E '^(PASS|RERUN|FAIL) ' $(RELEASE_ECO)/base_stages.log | tee $(RELEASE_ECO)/base_stages.txt; \
+	echo "$$result base-stages" | tee -a $(RELEASE_LOG); \
+	[[ $$result == PASS ]]
+
+# Written from a build folder of release 1.1 (RELEASE_STAGE_SOURCE).
+release-stage-digests:
+	@test -n "$(RELEASE_STAGE_SOURCE)" || { echo "set RELEASE_STAGE_SOURCE to release 1.1's build folder" >&2; exit 1; }
+	@set -e; \
+	{ echo "# Written by make release-stage-digests: release 1.1's stage databases (level, target, file, digest of the stage's inputs, sha256)."; \
+	  for level in thp_partition thp_top; do \
+	    set -- $(release_stage_files); \
+	    for target in $(release_stage_targets); do \
+	      file=$(RELEASE_STAGE_SOURCE)/$$level/$$1; \
+	      echo "$$level $$target-$$level $$1 $$(cat $$file.sha256) $$(sha256sum < $$file | cut -d' ' -f1)"; \
+	      shift; \
+	    done; \
+	  done; } > $(RELEASE_STAGES).new
+	@mv $(RELEASE_STAGES).new $(RELEASE_STAGES)
+
+base-stages-test:
+	tests/base_stages_bad_inputs.sh
+
 # BASE SIGN-OFF
 # The base's own make signoff builds both levels, signs them off and runs
 # release 1.1's checks. Its verdict is recorded and the release goes on
@@ -43,7 +84,7 @@ release-base-checkout:
 release_base_layouts := $(foreach level,thp_partition thp_top,$(foreach file,6_final.odb 6_final.gds, \
   $(RELEASE_BASE)/build/$(level)/$(file)))
 
-release-base: release-base-checkout
+release-base: release-base-stages
 	@if $(base_make) signoff; then result=PASS; else result=FAIL; fi; \
 	  echo "$$result signoff-base" | tee -a $(RELEASE_LOG)
 	@for file in $(release_base_layouts); do \
@@ -55,7 +96,7 @@ release-base: release-base-checkout
 	done
 
 # Both levels' layouts and the partition's views, without sign-off.
-release-base-layout: release-base-checkout
+release-base-layout: release-base-stages
 	$(base_make) gds-thp_top
 
 # BASE FINGERPRINT

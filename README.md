@@ -17,6 +17,52 @@ The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the integration notes in `doc/integration.rst` and the
 review of the plan in `doc/design_review.rst`.
 
+## Building
+
+Tools required on the machine: the `signoff` command (the project's sign-off;
+only its SIGNOFF PASS counts as signed off), OpenROAD and OpenSTA, Yosys with
+read_slang, Verilator, Icarus Verilog, KLayout, OpenROAD-flow-scripts in
+`$FLOW_HOME`, and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`. Python 3 runs
+the reference model and the rule generator. `.ci/run` installs the Debian
+packages that the tests need.
+
+The environment names the kit (`PDK_ROOT`), the flow (`FLOW_HOME`) and a
+Python with the klayout module (`PYTHON_EXE`, which the hand-off scripts
+use). `NUM_CORES` sets the flow's threads and `SIGNOFF_J` the sign-off
+command's jobs, both 8 unless given. Release 1.2's `make signoff` runs
+every flow stage on 8 threads whatever `NUM_CORES` says, since release
+1.1's databases repeat only there. All outputs go to `build/`. Keep
+`build/` a link to a cache folder outside the checkout if several
+checkouts share a machine.
+
+`make test` took 7 minutes 26 seconds at `NUM_CORES=4 SIGNOFF_J=4` in a
+fresh clone at c4a8de5 with an empty `HOME`. Each level ends in `SIGNOFF
+PARTIAL (not signed off)` with four checks passed and exits 0: the lock
+check reads not applicable in a clone that holds no lock to compare
+against, and the layout checks are left to `make signoff`.
+
+| command | what it does |
+|---|---|
+| `make test` | the test command: model self-tests, then `signoff run --only lock,design,bench,mutants,coverage` at both levels |
+| `make place PARTITION_VIEW_DIR=abstract` | both levels from synthesis through placement, the top against the placed partition's abstract; without the setting the top's synthesis waits for the routed partition's views, which routes the partition first (half an hour to an hour on 8 threads) |
+| `make gds-thp_partition views-thp_partition` | the partition through clock tree, global and detailed routing, ECO, GDS and its views (one corner a session) |
+| `make gds-thp_top` | the top the same way, against the partition's routed views |
+| `make early PARTITION_VIEW_DIR=abstract` | `signoff run --early` on the placed partition and the top's netlist against the placed partition's abstract (without the setting, against the routed partition's views) |
+| `make floorplan-check` | holds the placed partition to the floorplan and scan targets, and shows the check failing on damaged inputs |
+| `make ci` | what `.ci/run` runs on every landing: test, the four-state check, the clock-branch and base-stage tests, partition placement, early sign-off (the top against the placed partition abstract), the floorplan check and the flow's failure checks, each with its bad-input test |
+| `make rules` | writes the manufacturability rule set again from the installed kit |
+| `make signoff` | release 1.2 (section Release 1.2): release 1.1 rebuilt from 8a7070d under `build/base` with each stage held to release 1.1's database, signed off by its own `make signoff`, both levels' base fingerprints held to `eco/release_1_1_base.txt`, the RTL patch checked, both metal-only patches applied and signed off (`signoff/thp_partition_eco.toml`, `signoff/thp_top_eco.toml`), then the project's checks on the patched databases; verdicts in `build/project_checks.txt`, run time in `build/signoff_time.txt` |
+| `make handoff` | the hand-off set in `build/handoff/` from release 1.2's patched databases, with its manifest. Run it after `make signoff` in the same `build/`: on its own it builds the base and both patches without signing anything off |
+| `make handoff-check` | the hand-off set's own check (section Checks of the project's own); it writes the set first if `make handoff` has not |
+| `make handoff HANDOFF_TOP=build/thp_top HANDOFF_PARTITION=build/thp_partition` | the hand-off set from a full-layer build (`make full-signoff`); no other folders are supported |
+| `make full-signoff` | the next full-layer build: every level from a clean checkout to GDS with the changed RTL, the sign-off command at each level, then the project's checks; release 1.1's build took 3 hours 24 minutes on 8 threads |
+| `make metal-eco ECO_LEVEL=... ECO_PATCH=... ECO_BASE=... ECO_BUILD=...` | a metal-only patch applied to a routed database, with its GDS, netlist, parasitics, scan report and views in a build folder of its own |
+| `make release-stage-digests RELEASE_STAGE_SOURCE=DIR` | writes `eco/release_1_1_stages.txt`, the digests of release 1.1's stage databases in a build folder, which `make signoff` holds the rebuilt base to |
+| `make antenna-layers-LEVEL` | the antenna stand-in: the kit's antenna deck, rewritten at run time to count at each layer only the diffusion joined at or below it, on the level's GDS (`ANTENNA_GDS` for another), judged against the kit's rule of 200 |
+| `make eco-picture-LEVEL` | an ECO's changed nets over its routed database, as a picture |
+| `make metal-fill-LEVEL` | Metal1 to Metal5 fill on a level's GDS alone (`FILL_BUILD` for an ECO folder), not part of `make signoff` (design review case bc); `make metal-fill-test` shows it stopping on damaged inputs |
+| `make eco-rtl-patch` | writes `eco/release_1_2_rtl.patch`, the RTL and bench of release 1.2 against release 1.1's |
+
 ## Status
 
 Release 1.2, metal revision 1 of release 1.1, is built and signed off on
@@ -212,8 +258,12 @@ Open:
 ## RTL freeze
 
 The RTL is frozen at commit 30763ee ("Tone bus narrowed to the 8 bits of each
-axis that the normalising wrap keeps"). Later commits change the flow, the
-constraints' flow mode, the checks and the documents only. The outlines were
+axis that the normalising wrap keeps") for releases 1.0 and 1.1; the
+commits after it up to release 1.1 (8a7070d) change the flow, the
+constraints' flow mode, the checks and the documents only. Release 1.2's
+RTL and bench change, the COMMIT_DONE interrupt and the ID register, is
+commit 4f67b87, and `eco/release_1_2_rtl.patch` carries it against release
+1.1's sources. The outlines were
 sized again from the routed area measured at the freeze (381,605 um2 of
 cells in the partition), and the limits now carry the die area of each level
 as a goal.
@@ -271,7 +321,12 @@ gating and scan).
 
 Each has a test that shows it failing on damaged inputs. A check that cannot
 run fails. Flat timing and the clock script read the netlists and
-parasitics of the last sign-off run of each level.
+parasitics of the last sign-off run of each level. The commands below read
+a full-layer build's folders (`build/LEVEL`, `build/signoff/LEVEL`). After
+release 1.2's `make signoff` the same checks run on the patched databases
+under the names `make release-CHECK` (for example `make release-flat-timing`
+or `make release-scan-shift-thp_top`), which `make signoff` runs in turn
+and which build nothing first.
 
 | command | what it checks | result |
 |---|---|---|
@@ -316,36 +371,6 @@ The kit gives DC average current limits only, for 105 C, so the estimate is
 no EM sign-off. The integration notes give its method (section Analyses
 left to the chip).
 
-## Building
-
-Tools required on the machine: the `signoff` command (the project's sign-off;
-only its SIGNOFF PASS counts as signed off), OpenROAD and OpenSTA, Yosys with
-read_slang, Verilator, Icarus Verilog, KLayout, OpenROAD-flow-scripts in
-`$FLOW_HOME`, and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`. Python 3 runs
-the reference model and the rule generator.
-
-| command | what it does |
-|---|---|
-| `make test` | the test command: model self-tests, then `signoff run --only lock,design,bench,mutants,coverage` at both levels |
-| `make place` | both levels from synthesis through placement; stages rerun when the content of their inputs changes |
-| `make gds-thp_partition views-thp_partition` | the partition through clock tree, global and detailed routing, ECO, GDS and its views (one corner a session) |
-| `make gds-thp_top` | the top the same way, against the partition's routed views |
-| `make early` | `signoff run --early` on the placed partition and the top's netlist |
-| `make floorplan-check` | holds the placed partition to the floorplan and scan targets, and shows the check failing on damaged inputs |
-| `make ci` | what `.ci/run` runs on every landing: test, the four-state check, the clock-branch test, partition placement, early sign-off (the top against the placed partition abstract), the floorplan check and the flow's failure checks, each with its bad-input test |
-| `make rules` | writes the manufacturability rule set again from the installed kit |
-| `make signoff` | release 1.2: release 1.1 rebuilt from 8a7070d under `build/base` (its own `make signoff`), both levels' base fingerprints held to `eco/release_1_1_base.txt`, the RTL patch checked, both metal-only patches applied and signed off (`signoff/thp_partition_eco.toml`, `signoff/thp_top_eco.toml`), then the project's checks on the patched databases; verdicts in `build/project_checks.txt`, run time in `build/signoff_time.txt` |
-| `make full-signoff` | the next full-layer build: every level from a clean checkout to GDS with the changed RTL, the sign-off command at each level, then the project's checks; release 1.1's build took 3 hours 24 minutes on 8 threads |
-| `make handoff` | the hand-off set in `build/handoff/` from release 1.2's patched databases, with its manifest (`make handoff-check` holds it together) |
-| `make metal-eco ECO_LEVEL=... ECO_PATCH=... ECO_BASE=... ECO_BUILD=...` | a metal-only patch applied to a routed database, with its GDS, netlist, parasitics, scan report and views in a build folder of its own |
-| `make antenna-layers-LEVEL` | the antenna stand-in: the kit's antenna deck, rewritten at run time to count at each layer only the diffusion joined at or below it, on the level's GDS (`ANTENNA_GDS` for another), judged against the kit's rule of 200 |
-| `make eco-picture-LEVEL` | an ECO's changed nets over its routed database, as a picture |
-| `make metal-fill-LEVEL` | Metal1 to Metal5 fill on a level's GDS alone (`FILL_BUILD` for an ECO folder), not part of `make signoff` (design review case bc); `make metal-fill-test` shows it stopping on damaged inputs |
-| `make eco-rtl-patch` | writes `eco/release_1_2_rtl.patch`, the RTL and bench of release 1.2 against release 1.1's |
-
-All outputs go to `build/`. Keep `build/` a link to a cache folder outside the
-checkout if several checkouts share a machine.
-
 ## Release 1.2
 
 Release 1.2 is metal revision 1 of release 1.1: release 1.1's base layers
@@ -383,10 +408,11 @@ Release 1.1's figures come from its fourth release build
 8a7070d with `build/` empty, 8 threads, which gave SIGNOFF PASS at both
 levels and passed every project check. The commit that records the build
 changes documents and empties the project's own row in the pending list,
-neither an input of a stage or of the sign-off runs. From a clean clone,
+neither an input of a stage or of the sign-off runs. In a clean clone,
 with `build/` empty:
 
 ```
+git checkout 8a7070d
 make signoff     # both levels to GDS, the sign-off command at each, the project's checks
 make handoff     # the hand-off set in build/handoff/, with its manifest
 make handoff-check
@@ -409,10 +435,11 @@ two project checks failing. Its second build, from which release 1.0's
 figures come, is commit df11869 for every database. The commits after it change no
 input of the flow: they add the documents, the emptied pending list and the
 sign-off records of both levels, renewed on these databases
-(`runs/signoff.csv`). From
+(`runs/signoff.csv`). In
 a clean clone, with `build/` empty:
 
 ```
+git checkout df11869
 make signoff     # both levels to GDS, the sign-off command at each, the project's checks
 make handoff     # the hand-off set in build/handoff/, with its manifest
 make handoff-check
