@@ -61,6 +61,7 @@ cases=(
   pin_order_missing
   pin_order_unparsed
   pin_order_direction
+  pin_table_stale
   sdc_source
   sdc_unknown_pin
   spare_renamed

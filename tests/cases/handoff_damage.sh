@@ -68,6 +68,16 @@ case $name in
     edit pins/thp_top_pin_order.csv 's/^hclk,input,/hclk,output,/'
     echo 'EXPECT ^FAIL pin order pins: 1 direction \(hclk output, netlist input\)'
     ;;
+  pin_table_stale)
+    table=$(cd "$(dirname "$0")/../.." && pwd)/doc/pin_order.inc
+    sed -E '0,/^ +1, ``/ s/^( +1, ``)[^`]+/\1no_such_pin/' "$table" > "$folder/pin_order.inc"
+    if cmp -s "$table" "$folder/pin_order.inc"; then
+      echo "pin_order.inc: the edit changed nothing" >&2
+      exit 1
+    fi
+    echo "ENV PIN_ORDER_TABLE=$folder/pin_order.inc"
+    echo 'EXPECT ^FAIL pin table: pin_order.inc: 1 of [0-9]+ lines differ from the written table, first line [0-9]+'
+    ;;
   sdc_source)
     edit sdc/thp_top_func.sdc 's|^(current_design .*)$|\1\nsource /opt/signoff/sdc.tcl|'
     echo 'EXPECT ^FAIL sdc func loads: sources a file: source /opt/signoff/sdc.tcl'
