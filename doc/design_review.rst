@@ -26,7 +26,8 @@ third release build, whose clock script failed at one pin, and case bb
 from a stricter reading of the kit's antenna deck on the partition's
 layout. Cases bc to bf come from the metal-only ECO of release 1.2, and
 cases bg to bj from a review of its section in the plan against the
-specification, and case bk from a preview of its release build.
+specification, and cases bk and bl from a preview of its release build and
+the build itself.
 
 .. list-table::
    :header-rows: 1
@@ -821,14 +822,37 @@ specification, and case bk from a preview of its release build.
    * - bk
      - An ECO release rebuilds its base from the release commit and must
        meet the recorded fingerprint. From the same inputs on 8 threads the
-       top's placement of release 1.1 came out twice as released and once
-       with three east-column buffers (``wire14975`` to ``wire14977``)
-       mirrored (MX for R180), which is a different mask.
+       detailed placer's mirroring step does not always repeat. A preview
+       build mirrored three east-column buffers of the top's placement
+       (``wire14975`` to ``wire14977``, MX for R180), and in release 1.2's
+       build the top's clock-tree stage mirrored five buffers otherwise in
+       three of four runs (``DPL-0020`` 11,290 instances against 11,289).
+       Either is a different mask.
      - serious
-     - Not fixed in release 1.1's base, whose scripts are frozen. The
-       release build stops at the fingerprint check on such a draw, and
-       the top's stages are built again. The next full-layer build should
-       hold the mirroring step to one thread, or drop it, and show two
-       builds alike.
-     - base fingerprint check of ``make signoff``; preview build and a
-       rerun of the top's placement stage
+     - Release 1.1's scripts are frozen. ``make signoff`` holds each stage
+       of the rebuilt base from placement on to release 1.1's database
+       (``eco/release_1_1_stages.txt``) and builds a stage again, up to six
+       times, where its inputs match and its database does not; different
+       inputs stop the build at once. ``optimize_mirroring`` alone, on
+       release 1.1's placed top in a fresh session, gave the same
+       orientations twice at 1 thread and twice at 8, so the variation
+       comes from the state that the stage's session leaves behind, not
+       from the thread count. The next full-layer build should mirror in a
+       session of its own or not at all, and show two builds alike.
+     - ``make base-stages-test`` (nine cases); record Release 1.2, release
+       build (the clock-tree stage built four times)
+   * - bl
+     - The integration notes' pin table was last written before release
+       1.1 and no check held it to the hand-off. Against release 1.1's
+       pin order file, which release 1.2 keeps, 186 of its rows named
+       other pins: the east edge's ``m_axis`` outputs, the AHB address and
+       read-data pins and the scan ports stand in another order. A chip
+       team reading the notes would have placed its wiring for pins that
+       are not there.
+     - serious
+     - The table is written again from release 1.2's hand-off (``make
+       pin-order-table``), and ``make handoff-check`` now fails when the
+       table differs from the one that the hand-off's pin order file
+       gives.
+     - ``make handoff-check`` (failed on the old table, 186 lines, and
+       passes on the new); ``make handoff-test``, case ``pin_table_stale``

@@ -1315,6 +1315,16 @@ the three top gates over the antenna rule under the same reading
 ``ahb_hwdata[20]``, whose net holds no diffusion in the block, and the two
 other nets routed again.
 
+The top's patch routes 97 nets again: the patch's own nets and the
+neighbours that the router moved, some of them long nets of the west
+column. No cell is added, removed, resized or moved. At sign-off in the
+release build (record Release 1.2, release build) the top's setup margin
+is +0.014 ns (``ahb_hrdata[14]``, against +0.015 ns at ``ahb_hrdata[19]``
+in release 1.1) and its hold margin +0.028 ns. The changed ports read
+``ahb_hrdata[0]`` +0.553 ns of setup (+0.557 ns before), ``ahb_hrdata[2]``
++0.067 ns (+0.079 ns) and ``irq`` +3.837 ns. The partition keeps +0.099 ns
+of setup and +0.033 ns of hold.
+
 Using the ``hclk`` flops of clusters 25 and 26 leaves 240 ``hclk``
 registers of the north strip's west half (x 10 to 727 um) farther than
 250 um from a free ``hclk`` spare flop. A later revision that needs an

@@ -428,6 +428,24 @@ routing overflow where a trial was run. DRC is not run before routing.
      - 0
      - 0
      - 431,838
+   * - Release 1.2, release build
+     - thp_partition
+     - release 1.1 rebuilt, metal ECO, sign-off SIGNOFF PASS (--release)
+     - +0.099
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 383,404
+   * - Release 1.2, release build
+     - thp_top
+     - release 1.1 rebuilt, metal ECO, sign-off SIGNOFF PASS (--release)
+     - +0.014
+     - 0
+     - +0.028
+     - 0
+     - 0
+     - 431,838
 
 The release build of release 1.1, as routed: the partition, and the top
 with its four partitions (record Release 1.1).
@@ -463,3 +481,12 @@ Release 1.2, top, trial t6).
 .. image:: images/eco_1_2_partition_changed_nets.png
 
 .. image:: images/eco_1_2_top_changed_nets.png
+
+The changed nets of release 1.2's release build over their whole extent:
+the top, with the patch in the north-west corner and the long nets routed
+again down the west column, and the partition (record Release 1.2, release
+build).
+
+.. image:: images/eco_1_2_build_top_changed_nets.png
+
+.. image:: images/eco_1_2_build_partition_changed_nets.png

@@ -65,34 +65,40 @@ against, and the layout checks are left to `make signoff`.
 
 ## Status
 
-Release 1.2, metal revision 1 of release 1.1, is built and signed off on
-trial runs but not yet from a clean checkout. It adds the COMMIT_DONE
-interrupt (IRQ_STATUS and IRQ_ENABLE bit 2) and the metal revision in the
-ID register (0x54480101) at the top, and repairs SRAM0's five input
-antennas in the partition (design review case bb), both in metal alone on
-release 1.1's base layers. On the trials (`runs/release_1_2_top_eco.rst`,
-`runs/release_1_2_partition_eco.rst`):
+Release 1.2, metal revision 1 of release 1.1, is signed off. It adds the
+COMMIT_DONE interrupt (IRQ_STATUS and IRQ_ENABLE bit 2) and the metal
+revision in the ID register (0x54480101) at the top, and repairs SRAM0's
+five input antennas in the partition (design review case bb), both in
+metal alone on release 1.1's base layers. Its release build
+(`runs/release_1_2_build.rst`) is `make signoff` in a fresh clone at
+c4a8de5 with `build/` empty and 8 threads. It rebuilt release 1.1 under
+`build/base` byte for byte, the top's clock-tree stage at its fourth run
+(case bk), and signed it off again. Both patched levels then gave SIGNOFF
+PASS, and every project check passed:
 
 - `signoff/thp_partition_eco.toml`: SIGNOFF PASS (31 checks), and
   `--release` passes. Cells added, removed, resized and moved 0, 6 nets
   rerouted. Setup +0.099 ns, hold +0.033 ns, as the base.
-- `signoff/thp_top_eco.toml`: SIGNOFF PASS (31 checks), against the top
-  resynthesised from the changed RTL (equiv 2,869 of 2,869 registers). No
-  cell changed, 97 nets rerouted. Setup +0.014 ns (`ahb_hrdata[14]`), hold
-  +0.028 ns; the changed ports `ahb_hrdata[0]`, `ahb_hrdata[2]` and `irq`
-  read +0.553, +0.067 and +3.837 ns. `--release` passes (32 checks).
+- `signoff/thp_top_eco.toml`: SIGNOFF PASS (32 checks) against the top
+  resynthesised from the changed RTL (equiv 2,869 of 2,869 registers), and
+  `--release` passes. No cell changed, 97 nets rerouted. Setup +0.014 ns
+  (`ahb_hrdata[14]`), hold +0.028 ns. The changed ports `ahb_hrdata[0]`,
+  `ahb_hrdata[2]` and `irq` read +0.553, +0.067 and +3.837 ns of setup.
 - The antenna stand-in (`make antenna-layers-LEVEL`) reads no marker on
-  either ECO layout, against 52 and 80 on release 1.1's.
+  either patched layout, against 52 and 80 on release 1.1's.
 - The bench's new checks failed on release 1.1's RTL in four runs and pass
   on the changed RTL, with coverage and mutants at their bars
   (`runs/release_1_2_commit_done_bench.rst`).
+- `make handoff` and `make handoff-check` pass on the build's patched
+  databases (21 files), with release 1.1's pin order. The integration
+  notes' pin table, last written before release 1.1, named other pins in
+  186 rows; it is written again, and `make handoff-check` now holds it to
+  the hand-off (design review case bl).
 
-Release 1.2's `make signoff` (section Release 1.2) has not yet run from a
-clean checkout, so the project's checks on the patched databases and the
-hand-off from them stand on the trial runs named there. The kit's density
-rules are not met (design review case bc): release 1.1 has no fill, Activ
-and TopMetal1 cannot change in a metal revision, and metal fill that
-sign-off does not time would cost more than the setup margins.
+The kit's density rules are not met (design review case bc): release 1.1
+has no fill, Activ and TopMetal1 cannot change in a metal revision, and
+metal fill that sign-off does not time would cost more than the setup
+margins.
 
 Release 1.1 is signed off. Its fourth release build
 (`runs/release_1_1_fourth_build.rst`), `make signoff` in a fresh clone at
@@ -112,6 +118,10 @@ pass.
 
 Closed in release 1.2:
 
+- The integration notes' pin table (case bl) is written again from release
+  1.2's hand-off, whose pin order is release 1.1's, and `make
+  handoff-check` holds it to the hand-off's pin order file. The old table
+  named other pins in 186 rows.
 - SRAM0's input antennas (case bb), in metal on release 1.1's partition:
   four nets routed again, three with a Metal4 jumper beside the pin, and
   the SRAM0 strip's spare diode on `A_WEN`. The flow reads the SRAM's LEF
@@ -197,17 +207,16 @@ Closed in release 1.1:
 
 Open:
 
-- Release 1.2 has not been built from a clean checkout (section Release
-  1.2); its figures come from trial runs on release 1.1's fourth build.
-- The base rebuild is not always bit for bit (case bk). A preview of
-  release 1.2's `make signoff` in a fresh clone rebuilt release 1.1's
-  partition byte for byte, but its top placement mirrored three east-column
-  buffers (`wire14975` to `wire14977`, MX where release 1.1 has R180) from
-  the same inputs on the same 8 threads. The same stage run again matched
-  release 1.1. Only the mirroring step changes an orientation without a
-  move, so it does not always repeat. A build whose base draws differently
-  stops at the top's fingerprint check, as it must, and its top stages are
-  then built again. The preview was stopped there.
+- The base rebuild does not always repeat on the same inputs and threads
+  (case bk). The detailed placer's mirroring step drew buffers otherwise
+  in a preview's top placement and in three of four runs of the release
+  build's top clock-tree stage. `make signoff` now holds each base stage
+  from placement on to release 1.1's database and runs a stage again, up
+  to six times, where its inputs match and its database does not. The
+  release build ran that comparison from a script outside the repository
+  (commit 9690bda carries it), and no clean build has yet run with it
+  inside `make signoff`. The next full-layer build should mirror in a
+  session of its own or not at all.
 - The kit's density rules (case bc). Release 1.1 has no fill. Activ
   (AFil.g, 29.98% against 35%) is a base layer, TopMetal1 (TM1.c) carries
   the frozen grid and TopMetal2 (TM2.c) is the chip's, so a metal revision
@@ -217,7 +226,7 @@ Open:
   which sign-off does not extract, cost the top's worst path 0.10 ns and the
   partition's 0.52 ns. The layout rules state density for the chip, before
   tape-out. Fill that timing sees waits for a full-layer release.
-- The top's setup margin at sign-off is +0.014 ns on the ECO trial
+- The top's setup margin at sign-off is +0.014 ns in release 1.2's build
   (`ahb_hrdata[14]`) and +0.015 ns in release 1.1 (`ahb_hrdata[19]`). The
   router moved wires beside the patch's new ones, which cost
   `ahb_hrdata[14]` 8 ps on a path that the patch does not change.
@@ -272,46 +281,46 @@ as a goal.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | at least 117.5 Mtone/s | 117.51 Mtone/s | partition and top sign-off (bench workload), release 1.1 fourth build, 8a7070d |
-| west-to-east latency | at most 24 cycles, constant | 22 cycles for every tone | partition and top sign-off, release 1.1 fourth build, 8a7070d |
-| partition setup, slow corner, max RC, 5% OCV | met at 8.51 ns | +0.099 ns (a multiplier register, `stage_sum_q[17]`; SRAM0's read +0.453 ns; +0.094 ns in release 1.0) | partition sign-off, release 1.1 fourth build, 8a7070d |
-| partition hold, fast corner, min RC | met | +0.034 ns | partition sign-off, release 1.1 fourth build, 8a7070d |
-| top setup and hold, partitions by their views | met | setup +0.015 ns (`u_ahb_registers.power[105]` to `ahb_hrdata[19]`), hold +0.028 ns | top sign-off, release 1.1 fourth build, 8a7070d |
-| flat setup and hold, both levels, sign-off's parasitics | met | setup +0.015 ns at slow, hold +0.028 ns at fast; across the partition boundary +1.438 ns and +0.199 ns | flat timing, release 1.1 fourth build, 8a7070d |
-| scan enable and test-mode capture at 40 ns, per level and flat | met, 25% port budgets | scan enable: setup +19.322 ns, hold +0.424 ns, every scan-enable and clock-gate test-enable pin reached (spares, tied, counted apart); capture: setup +24.110 ns, hold +0.028 ns | scan timing script, release 1.1 fourth build, 8a7070d |
-| main-clock insertion delay, flat | at most 5.1 ns | 3.202 ns slow, 1.994 typical, 1.358 fast | clock script, release 1.1 fourth build, 8a7070d |
-| main-clock skew, flat | at most 0.6 ns | 0.459 ns slow, 0.235 typical, 0.132 fast; partition register skew 0.240 ns (sign-off) | clock script, partition sign-off, release 1.1 fourth build, 8a7070d |
-| port skew at the port registers | sign-off's bar, 0.5 ns | partition 0.107 ns; top 0.339 ns | sign-off, release 1.1 fourth build, 8a7070d |
-| clock-pin slew, typical corner | at most 150 ps | partition 104.8 ps; top 120.3 ps | sign-off, release 1.1 fourth build, 8a7070d |
-| slew at every pin of the main-clock tree, typical corner (the clock script's own bar) | at most 150 ps | 130 ps at `wire15781/A`; `hclk` tree 104 ps, `hclk` clock pins 120 ps | clock script, release 1.1 fourth build, 8a7070d |
-| static IR drop | 2% partition, 1% top | partition 0.150% (1.81 mV); top 0.399% (4.78 mV) | sign-off, feed points where the chip's straps cross, release 1.1 fourth build, 8a7070d |
-| power, workload run | | partition 32.0 mW; top 165.6 mW with the four partitions | sign-off, release 1.1 fourth build, 8a7070d |
-| average current density, supply straps, vias and main-clock wires | within the kit's DC limits (own estimate) | largest ratio 0.253 partition, 0.486 top | current-density script, release 1.1 fourth build, 8a7070d |
-| partition standard-cell utilisation | 53%, within one 15.12 um step (51.29% to 54.83%) | 53.80% routed with the spares (383,404 um2 of cells) | utilisation script, release 1.1 fourth build, 8a7070d |
-| spare cells, every register within 250 um of a cluster | at most 250 um | partition 187.7 um; top 241.7 um (`clk`), 241.5 um (`hclk`) | spare-distance script, release 1.1 fourth build, 8a7070d |
-| spare area | 1% to 3% of the logic cell area | partition 1.92% (20 clusters, 5,879 um2); top 2.96% (30 clusters, 8,818 um2) | cell-count script, release 1.1 fourth build, 8a7070d |
-| metal-only ECO, release 1.2 | no cell added, removed, resized or moved; sign-off passes | partition: 0 cells changed, 6 nets rerouted, SIGNOFF PASS, setup +0.099 ns, hold +0.033 ns; top: 0 cells changed, 97 nets rerouted, SIGNOFF PASS, setup +0.014 ns, hold +0.028 ns | ECO trials on release 1.1's fourth build, patches of b7516c7 (records Release 1.2, partition and top) |
-| antennas, each layer counting only the diffusion joined at or below it (stand-in) | at most 200, the kit's rule | release 1.1: 52 markers (partition), 80 (top), worst 255.8; release 1.2 trials: none at either level | antenna stand-in, release 1.1 fourth build and release 1.2 trials |
-| partition outline | about 1.6:1, die area goal 1,614,000 to 1,664,000 um2 | 1,617.6 x 1,013.04 um (1.60:1, 1,638,694 um2) | partition sign-off, release 1.1 fourth build, 8a7070d |
-| top outline | partitions stacked north to south, die area goal 8,315,000 to 8,552,000 um2 | 1,950.24 x 4,324.32 um (8,433,462 um2) | top sign-off, release 1.1 fourth build, 8a7070d |
-| channels between partitions | at most 60 um | 30.24 um | top floorplan |
-| cells, partition | about 19,000 | 19,096 logic cells; 20,363 synthesised, 24,963 routed (360 spares) | release 1.1 fourth build, 8a7070d |
-| cells, top | about 14,000 | 15,450 logic cells; 16,540 synthesised, 25,647 routed (540 spares) | release 1.1 fourth build, 8a7070d |
-| cells, all levels | about 90,000 | 91,834 logic cells; 4 x 24,963 partition cells and 25,647 top cells routed | top sign-off, release 1.1 fourth build, 8a7070d |
-| SRAM macros | 20 | 20 | both levels |
-| line and branch coverage | 90% | 100% and 100% at both levels | sign-off, release 1.1 fourth build, 8a7070d |
-| bench mutants, partition | 85% all, 70% control | 100% all, 95% control (19 of 20; 16 of 20 by the design's bench alone, which binds at a release) | partition sign-off, release 1.1 fourth build, 8a7070d |
-| bench mutants, top | 85% all, 70% control | 28 of 30, 20 of 20 | top sign-off, release 1.1 fourth build, 8a7070d |
-| DRC, LVS, antennas | clean | clean at both levels (the top with the partitions as black boxes, passed in their own run) | sign-off, release 1.1 fourth build, 8a7070d |
-| rule reports | clean | clean at both levels | rule reports, release 1.1 fourth build, 8a7070d |
-| scan shift through every chain | every bit | partition 4 x 583 flops, top 20 chains; no spare on a chain | scan shift script, release 1.1 fourth build, 8a7070d |
-| four-state reset check | no unknown control output | pass (RTL, Icarus; run in CI and in the build) | four-state script |
+| throughput | at least 117.5 Mtone/s | 117.51 Mtone/s | partition and top ECO sign-off (bench workload), release 1.2 build, c4a8de5 |
+| west-to-east latency | at most 24 cycles, constant | 22 cycles for every tone | partition and top ECO sign-off, release 1.2 build, c4a8de5 |
+| partition setup, slow corner, max RC, 5% OCV | met at 8.51 ns | +0.099 ns (a multiplier register, `stage_sum_q[17]`; +0.094 ns in release 1.0) | partition ECO sign-off, release 1.2 build, c4a8de5 |
+| partition hold, fast corner, min RC | met | +0.033 ns (+0.034 ns in release 1.1) | partition ECO sign-off, release 1.2 build, c4a8de5 |
+| top setup and hold, partitions by their views | met | setup +0.014 ns (`u_ahb_registers.power[57]` to `ahb_hrdata[14]`; +0.015 ns in release 1.1), hold +0.028 ns; changed ports `ahb_hrdata[0]` +0.553 ns, `ahb_hrdata[2]` +0.067 ns, `irq` +3.837 ns | top ECO sign-off and its parasitics, release 1.2 build, c4a8de5 |
+| flat setup and hold, both levels, sign-off's parasitics | met | setup +0.014 ns at slow, hold +0.028 ns at fast; across the partition boundary +1.437 ns and +0.199 ns | flat timing, release 1.2 build, c4a8de5 |
+| scan enable and test-mode capture at 40 ns, per level and flat | met, 25% port budgets | scan enable: setup +19.320 ns, hold +0.423 ns, every scan-enable and clock-gate test-enable pin reached (spares, tied, counted apart); capture: setup +24.110 ns, hold +0.028 ns | scan timing script, release 1.2 build, c4a8de5 |
+| main-clock insertion delay, flat | at most 5.1 ns | 3.202 ns slow, 1.994 typical, 1.358 fast | clock script, release 1.2 build, c4a8de5 |
+| main-clock skew, flat | at most 0.6 ns | 0.459 ns slow, 0.235 typical, 0.132 fast; partition register skew 0.241 ns (sign-off) | clock script, partition ECO sign-off, release 1.2 build, c4a8de5 |
+| port skew at the port registers | sign-off's bar, 0.5 ns | partition 0.107 ns; top 0.339 ns | ECO sign-off, release 1.2 build, c4a8de5 |
+| clock-pin slew, typical corner | at most 150 ps | partition 105.2 ps; top 120.5 ps | ECO sign-off, release 1.2 build, c4a8de5 |
+| slew at every pin of the main-clock tree, typical corner (the clock script's own bar) | at most 150 ps | 130 ps at `wire15781/A`; `hclk` tree 104 ps, `hclk` clock pins 120 ps | clock script, release 1.2 build, c4a8de5 |
+| static IR drop | 2% partition, 1% top | partition 0.151% (1.81 mV); top 0.399% (4.78 mV) | ECO sign-off, feed points where the chip's straps cross, release 1.2 build, c4a8de5 |
+| power, workload run | | partition 32.0 mW; top 165.6 mW with the four partitions | ECO sign-off, release 1.2 build, c4a8de5 |
+| average current density, supply straps, vias and main-clock wires | within the kit's DC limits (own estimate) | largest ratio 0.253 partition, 0.486 top | current-density script, release 1.2 build, c4a8de5 |
+| partition standard-cell utilisation | 53%, within one 15.12 um step (51.29% to 54.83%) | 53.80% routed with the spares (383,404 um2 of cells) | utilisation script, release 1.2 build, c4a8de5 |
+| spare cells, every register within 250 um of a cluster | at most 250 um | partition 187.7 um; top 241.7 um (`clk`), 241.5 um (`hclk`), clusters counted by place | spare-distance script, release 1.2 build, c4a8de5 |
+| spare area | 1% to 3% of the logic cell area | free spares: partition 1.92% (359 cells, 5,873 um2), top 2.85% (517 cells, 8,486 um2); in use, counted as logic: 1 and 23 | cell-count script, release 1.2 build, c4a8de5 (release 1.1: 1.92% and 2.96%) |
+| metal-only ECO, release 1.2 | no cell added, removed, resized or moved; sign-off passes | partition: 0 cells changed, 6 nets rerouted, SIGNOFF PASS; top: 0 cells changed, 97 nets rerouted, SIGNOFF PASS, equiv 2,869 of 2,869 registers against the resynthesised top; `--release` passes at both | ECO sign-off, release 1.2 build, c4a8de5 |
+| antennas, each layer counting only the diffusion joined at or below it (stand-in) | at most 200, the kit's rule | release 1.2: none at either level; release 1.1: 52 markers (partition), 80 (top), worst 255.8 | antenna stand-in, release 1.2 build, c4a8de5; release 1.1 fourth build, 8a7070d |
+| partition outline | about 1.6:1, die area goal 1,614,000 to 1,664,000 um2 | 1,617.6 x 1,013.04 um (1.60:1, 1,638,694 um2) | partition ECO sign-off, release 1.2 build, c4a8de5 |
+| top outline | partitions stacked north to south, die area goal 8,315,000 to 8,552,000 um2 | 1,950.24 x 4,324.32 um (8,433,462 um2) | top ECO sign-off, release 1.2 build, c4a8de5 |
+| channels between partitions | at most 60 um | 30.24 um | top floorplan, release 1.1 fourth build, 8a7070d (base layers unchanged in release 1.2) |
+| cells, partition | about 19,000 | 19,096 logic cells; 20,363 synthesised, 24,963 routed (360 spares, 1 in use) | cell-count script, release 1.2 build, c4a8de5 |
+| cells, top | about 14,000 | 15,504 logic cells, 16,557 synthesised, in the netlist resynthesised from release 1.2's RTL (15,450 and 16,540 in release 1.1); 25,647 routed (540 spares, 23 in use) | top ECO sign-off, cell-count script, release 1.2 build, c4a8de5 |
+| cells, all levels | about 90,000 | 91,888 logic cells; 4 x 24,963 partition cells and 25,647 top cells routed | top ECO sign-off, release 1.2 build, c4a8de5 |
+| SRAM macros | 20 | 20 (5 in each partition) | partition ECO sign-off (macros), release 1.2 build, c4a8de5 |
+| line and branch coverage | 90% | 100% and 100% at both levels | ECO sign-off, release 1.2 build, c4a8de5 |
+| bench mutants, partition | 85% all, 70% control | 100% all, 95% control (19 of 20; 16 of 20 by the design's bench alone, which binds at a release) | partition ECO sign-off, release 1.2 build, c4a8de5 |
+| bench mutants, top | 85% all, 70% control | 28 of 30, 20 of 20 | top ECO sign-off, release 1.2 build, c4a8de5 |
+| DRC, LVS, antennas | clean | clean at both levels (the top with the partitions as black boxes, passed in their own run); DRC without the density rules (design review case bc) | ECO sign-off, release 1.2 build, c4a8de5 |
+| rule reports | clean | clean at both levels | rule reports, release 1.2 build, c4a8de5 |
+| scan shift through every chain | every bit | partition 4 x 583 flops, top 20 chains (`hclk` 620 flops, 618 in release 1.1); no free spare on a chain | scan shift script, release 1.2 build, c4a8de5 |
+| four-state reset check | no unknown control output | pass | four-state script on the RTL, release 1.2 build, c4a8de5 (RTL of 4f67b87) |
 
-Every figure comes from release 1.1's fourth release build
-(`runs/release_1_1_fourth_build.rst`), a clean run at commit 8a7070d,
-except the ECO stage's, which come from its qualification runs on the
-first release build (`runs/metal_eco_qualification.rst`), and the
-four-state check, which runs on the RTL. `runs/signoff.csv` holds the
+Every figure comes from release 1.2's release build
+(`runs/release_1_2_build.rst`), a clean `make signoff` at commit c4a8de5,
+except where the last column names release 1.1's fourth release build
+(`runs/release_1_1_fourth_build.rst`, commit 8a7070d), whose base layers
+release 1.2 keeps. `runs/signoff.csv` holds the
 recorded figures of the sign-off runs. Hold figures at the fast corner on
 the SRAM pins rest on the kit's only fast SRAM view, which is
 characterised at -55 C while the corner is -40 C (plan, section Clocks,
@@ -331,20 +340,21 @@ and which build nothing first.
 | command | what it checks | result |
 |---|---|---|
 | `make four-state` | no control output of the top (and each partition's `line_valid`) is X or Z after reset, with X on every input during reset (Icarus, RTL) | pass (RTL, Icarus; run in CI) |
-| `make scan-shift-LEVEL` | a pattern of twice the longest chain through every chain of the final netlist, in shift mode (Verilator) | pass at both levels (release 1.1, fourth build) |
-| `make rule-reports-LEVEL` | no main-clock trunk wire below Metal4 beyond pin access, no block wire on a reserved Metal5 track, every listed master padded, TopMetal2 by the kit's TM2.bR | pass at both levels (release 1.1, fourth build) |
-| `make flat-timing` | setup and hold over both levels' netlists with each copy's SPEF from sign-off, in func and shift at every corner (OpenSTA) | pass (release 1.1, fourth build): setup +0.015 ns, hold +0.028 ns, boundary paths +1.438 and +0.199 ns; its test (`make flat-timing-test`) passes |
-| `make clock-tree` | main-clock insertion delay and skew over all levels at every corner, and the slew at every clock pin and every pin of the tree at every corner and mode | pass (release 1.1, fourth build): insertion 3.202 ns and skew 0.459 ns (slow); worst tree pin 130 ps at the typical corner |
-| `make utilisation` | the partition's routed standard-cell utilisation within one outline step of 53% | pass, 53.80% with the spares (release 1.1, fourth build) |
-| `make cell-counts-LEVEL` | cells by unit and by origin (repairs, ties, clock tree, diodes, spares) at synthesis, placement and routing, and the spare area within 1% to 3% of the logic cell area | pass: partition 1.92%, top 2.96% (release 1.1, fourth build) |
-| `make spare-distance-LEVEL` | every register within 250 um of a spare cluster with a flop on the register's own clock, both traced through the tree to their port; every spare of its master, fixed, tied and unloaded | pass, per clock: farthest register 187.7 um (partition), 241.7 um on `clk` and 241.5 um on `hclk` (top) (release 1.1, fourth build) |
-| `make scan-timing` | `scan_enable` to every scan flop and clock gate with `test_mode` live or held, and the test-mode capture paths, at 40 ns, per level and flat, at the slow and fast corners (OpenSTA); spares, tied and on no chain, are counted apart | pass (release 1.1, fourth build): scan enable setup +19.322 ns, hold +0.424 ns; capture hold +0.028 ns |
-| `make current-density-LEVEL` | average current in the supply straps, their vias and the main-clock wires against the technology LEF's DC limits, at the workload's power | pass: largest ratio 0.253 (partition), 0.486 (top) (release 1.1, fourth build) |
+| `make scan-shift-LEVEL` | a pattern of twice the longest chain through every chain of the final netlist, in shift mode (Verilator) | pass at both levels (release 1.2 build; the top's `hclk` chain 620 flops) |
+| `make rule-reports-LEVEL` | no main-clock trunk wire below Metal4 beyond pin access, no block wire on a reserved Metal5 track, every listed master padded, TopMetal2 by the kit's TM2.bR | pass at both levels (release 1.2 build) |
+| `make flat-timing` | setup and hold over both levels' netlists with each copy's SPEF from sign-off, in func and shift at every corner (OpenSTA) | pass (release 1.2 build): setup +0.014 ns, hold +0.028 ns, boundary paths +1.437 and +0.199 ns; its test (`make flat-timing-test`) passes |
+| `make clock-tree` | main-clock insertion delay and skew over all levels at every corner, and the slew at every clock pin and every pin of the tree at every corner and mode | pass (release 1.2 build): insertion 3.202 ns and skew 0.459 ns (slow); worst tree pin 130 ps at the typical corner |
+| `make utilisation` | the partition's routed standard-cell utilisation within one outline step of 53% | pass, 53.80% with the spares (release 1.2 build) |
+| `make cell-counts-LEVEL` | cells by unit and by origin (repairs, ties, clock tree, diodes, spares) at synthesis, placement and routing, and the spare area within 1% to 3% of the logic cell area | pass: free spares 1.92% (partition), 2.85% (top) (release 1.2 build) |
+| `make spare-distance-LEVEL` | every register within 250 um of a spare cluster with a flop on the register's own clock, both traced through the tree to their port; every spare of its master, fixed, tied and unloaded | pass, per clock: farthest register 187.7 um (partition), 241.7 um on `clk` and 241.5 um on `hclk` (top) (release 1.2 build) |
+| `make scan-timing` | `scan_enable` to every scan flop and clock gate with `test_mode` live or held, and the test-mode capture paths, at 40 ns, per level and flat, at the slow and fast corners (OpenSTA); spares, tied and on no chain, are counted apart | pass (release 1.2 build): scan enable setup +19.320 ns, hold +0.423 ns; capture hold +0.028 ns |
+| `make current-density-LEVEL` | average current in the supply straps, their vias and the main-clock wires against the technology LEF's DC limits, at the workload's power | pass: largest ratio 0.253 (partition), 0.486 (top) (release 1.2 build) |
 | `make clock-branch-test` | the clock-tree stage's copy of a long branch's cells takes every input of its original on the same net (a buffer and a clock gate), and a two-output cell is refused | pass |
-| `make handoff-check` | the hand-off views agree: pins, directions and widths in the LEF, every Liberty, the netlist and the pin order; the LEF's size; every Liberty loads; the spare instances of each level in its netlist and every SPEF | pass (release 1.1, fourth build: 21 files; 360 and 540 spares) |
+| `make handoff-check` | the hand-off views agree: pins, directions and widths in the LEF, every Liberty, the netlist and the pin order; the LEF's size; every Liberty loads; the integration notes' pin table is the one the pin order file gives; the spare instances of each level in its netlist and every SPEF | pass (release 1.2 build: 21 files; 360 and 540 spares; the pin table after it was written again, design review case bl) |
 | `make ir-sources-LEVEL` | writes the IR feed points that sign-off reads, which sign-off holds to the committed list | |
-| `make fingerprint-LEVEL` | writes a digest of the level's base layers, which an ECO release's rebuilt base must match | partition 57,084 instances, sha256 44d7b524...; top 121,121 instances, sha256 6e6db3ac... (release 1.1, fourth build; full digests in `runs/release_1_1_fourth_build.rst`) |
-| `make antenna-layers-LEVEL` | the stricter reading of the kit's antenna deck (each layer counting only the diffusion joined at or below it, a macro pin's own metal included) on a level's GDS, every marker named by gate, against 200; stands in where sign-off's antenna check leaves the macro's metal out | fails on release 1.1 (52 markers in the partition, 80 at the top), passes on both release 1.2 trial layouts |
+| `make fingerprint-LEVEL` | writes a digest of the level's base layers, which an ECO release's rebuilt base must match | partition 57,084 instances, sha256 44d7b524...; top 121,121 instances, sha256 6e6db3ac... (release 1.1, fourth build; full digests in `runs/release_1_1_fourth_build.rst`); the release 1.2 build's base matches |
+| `make base-stages-test` | the release build's comparison of each rebuilt base stage with release 1.1's database: a stage equal at once, equal after reruns, never equal, with other inputs, a failing stage, and damaged digest lists | pass, 9 cases |
+| `make antenna-layers-LEVEL` | the stricter reading of the kit's antenna deck (each layer counting only the diffusion joined at or below it, a macro pin's own metal included) on a level's GDS, every marker named by gate, against 200; stands in where sign-off's antenna check leaves the macro's metal out | fails on release 1.1 (52 markers in the partition, 80 at the top), passes on both release 1.2 layouts (release 1.2 build) |
 | `make spare-map-LEVEL` | draws the spare clusters over the level's macros and registers | `runs/images/spare_map_*.png` |
 
 No constraint limits the slew on clock paths (`set_max_transition
@@ -388,14 +398,19 @@ make handoff     # the hand-off set in build/handoff/ from the patched databases
 make handoff-check
 ```
 
-No such run has been made yet. Its figures so far come from trials on a
-copy of release 1.1's fourth build with the committed patches: the
-partition's final trial and the top's sixth (`runs/release_1_2_*.rst`).
-On those databases sign-off and `--release` passed both ECO
-configurations, every check of the release build passed (the antenna
-stand-in with no marker, scan shift with the `hclk` chain at 620 flops),
-and the hand-off scripts built and checked the set (21 files, the pin order
-unchanged).
+Release 1.2's figures come from its release build
+(`runs/release_1_2_build.rst`): this `make signoff` in a fresh clone at
+c4a8de5 with `build/` empty, 8 threads, which took 4 hours 12 minutes
+with the base top's clock-tree stage run four times (case bk), then
+`signoff run --release` on both ECO configurations in folders of their own
+and `make handoff handoff-check` in the same checkout. Its patched
+databases equal the final trials' byte for byte
+(`runs/release_1_2_partition_eco.rst`, `runs/release_1_2_top_eco.rst`).
+The commits after c4a8de5 add the base stage comparison (9690bda), the
+pin table check of the hand-off with the table written again (d008cbb,
+case bl),
+and the documents. None of them changes an input of a stage, of a
+sign-off run or of a project check that the build ran.
 
 Release 1.1 itself stays buildable from its commit:
 `git archive 8a7070d | tar -x -C DIR`, then `make signoff` in DIR, which
