@@ -44,8 +44,10 @@ structure headers.
 
 9690bda puts this comparison into ``make signoff`` itself
 (``scripts/base_stages.sh``, up to six runs a stage,
-``eco/release_1_1_stages.txt``). Run in a scratch checkout on this build's
-base, it read all 12 stages equal at the first attempt.
+``eco/release_1_1_stages.txt``). In this build's checkout, brought to
+dbd5aec, ``make release-fingerprint release-rtl`` read all 12 stages of the
+base equal at the first attempt, and the fingerprint and the RTL patch
+passed (43 s).
 
 .. list-table:: Base stages, minutes on 8 threads (the fourth build's in brackets)
    :header-rows: 1
