@@ -69,8 +69,9 @@ the build itself.
        while ``hclk`` captures it.
      - serious
      - Staging words, commit index and the snapshot and result registers have
-       no reset. Only request and acknowledge flops and control state are
-       reset.
+       no reset. Only request and acknowledge flops, control state and the
+       fabric copies of the two counters, which only the fabric side reads,
+       are reset.
      - resets
    * - 4
      - Asynchronous reset assertion moves SRAM pins inside their hold window
@@ -134,7 +135,7 @@ the build itself.
      - workload
    * - 11
      - Commits go tone by tone, so a new table for all 2,048 tones takes about
-       0.57 ms (27 symbols), and each tone switches at a symbol that firmware
+       0.60 ms (29 symbols), and each tone switches at a symbol that firmware
        does not choose.
      - minor
      - Stated in the plan, with the order firmware follows for changes of bit
@@ -797,7 +798,7 @@ the build itself.
    * - bh
      - Firmware that polled an earlier commit leaves COMMIT_DONE set. If
        it then enables bit 2, ``irq`` rises at once and the first commit by
-       interrupt is taken as landed about 165 ns before its SRAM write is
+       interrupt is taken as landed 170 or 180 ns before its SRAM write is
        confirmed. No coefficient is corrupted, since a staging write then
        gets ERROR.
      - minor

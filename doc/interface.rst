@@ -416,10 +416,13 @@ their values just after that edge.
 * Every COUNTER_CLEAR write gets ERROR while CLEAR_PENDING or MAIN_RESET is 1,
   whatever its data, so a write of bit 2 alone is refused too. It then clears
   nothing.
-* A legal COMMIT write sets COMMIT_PENDING at the end of its data phase, so the
-  transfer that follows it already sees the bit. A legal COUNTER_CLEAR write
-  with bit 0 or 1 set does the same with CLEAR_PENDING. A legal write of bit 2
-  alone starts no handshake and leaves CLEAR_PENDING at 0.
+* A legal COMMIT write sets COMMIT_PENDING at the end of its data phase. A
+  STAGE or COMMIT write whose address phase ends with that data phase gets
+  ERROR as if COMMIT_PENDING were 1, and a STATUS read there returns
+  COMMIT_PENDING at 1. A COUNTER_CLEAR write directly behind a legal
+  COUNTER_CLEAR write with bit 0 or 1 set is refused the same way, with
+  CLEAR_PENDING in place of COMMIT_PENDING. A legal write of bit 2 alone
+  starts no handshake and leaves CLEAR_PENDING at 0.
 * After a commit, a STATUS read that returns COMMIT_PENDING at 0 is followed
   by IRQ_STATUS reads with COMMIT_DONE at 1 until firmware clears it.
 * POWER registers change only while RESULT is 0. Firmware reads them while
@@ -483,7 +486,11 @@ Requests that meet
    * - Read of DROP_COUNT or SEQUENCE_COUNT while a snapshot arrives
      - Each returns the old or the new value whole. The two counters read one
        after the other can come from different snapshots. A snapshot is at
-       most about 150 ns older than the main-domain counter.
+       most 150 ns older than the main-domain counter, which counts a beat at
+       the second ``clk`` edge after the edge that samples it. The bound does
+       not hold across a reset: after ``rst_n`` and after ``hresetn`` alone
+       the counters read as given under Resets during a handshake (snapshot
+       rows).
    * - Clear of DROP_COUNT or SEQUENCE_COUNT and a counted event in the same
        clk cycle
      - The counter is cleared and the event counted, so it reads 1. Events in
@@ -542,16 +549,17 @@ the accesses that MAIN_RESET refuses.
 
 With ``test_mode`` at 1 the reset synchronizers are bypassed and each reset
 acts on its domain's flops directly. ``m_axis_tvalid`` falls as soon as
-``rst_n`` falls, and the beat sampled at the first ``clk`` edge after ``rst_n``
-rises is taken, with the usual latency of 22 cycles and its TUSER. MAIN_RESET
-is set at the first ``hclk`` edge after ``rst_n`` falls and cleared at the
-first after it rises. A transfer whose
-address phase ends at the first ``hclk`` edge after ``hresetn`` rises is
-taken. Every gated register loads on every clock edge in this mode, so
-``m_axis_tdata``, the staging words and the POWER, DROP_COUNT and
-SEQUENCE_COUNT registers are not defined while ``test_mode`` is 1 or after
-it, until both resets have been applied and the registers written or loaded
-again.
+``rst_n`` falls, and the beat sampled at the first ``clk`` edge after
+``rst_n`` rises is taken, with the usual latency of 22 cycles and its TUSER.
+MAIN_RESET is set at the first ``hclk`` edge after ``rst_n`` falls and cleared
+at the first after it rises. A transfer whose address phase ends at the first
+``hclk`` edge after ``hresetn`` rises is taken. ``hresetn`` also sets
+MAIN_RESET, which follows ``rst_n`` again from that edge, so that transfer
+gets ERROR if it is one of the accesses that MAIN_RESET refuses. Every gated
+register loads on every clock edge in this mode, so ``m_axis_tdata``, the
+staging words and the POWER, DROP_COUNT and SEQUENCE_COUNT registers are not
+defined while ``test_mode`` is 1 or after it, until both resets have been
+applied and the registers written or loaded again.
 
 .. list-table:: Resets during a handshake
    :header-rows: 1
@@ -584,12 +592,21 @@ again.
      - ``rst_n``
      - The snapshot register keeps its data while the fabric side may copy
        it. A result closed before the reset is delivered whole or lost. The
-       next snapshot carries the counts since the reset.
+       next snapshot carries the counts since the reset. No snapshot is taken
+       while the main domain is in reset, so DROP_COUNT and SEQUENCE_COUNT
+       keep the counts from before the reset until the first snapshot after
+       it arrives, at most 90 ns after ``rst_n`` rises.
    * - snapshot
      - ``hresetn``
      - The main side keeps its request and data. After the reset the fabric
        side copies the snapshot, and a result that was in it is delivered,
-       even if it had been delivered before the reset.
+       even if it had been delivered before the reset. A result already
+       delivered and not yet released when ``hresetn`` acts is not delivered
+       again: the POWER registers keep it, and RESULT reads 0 until the next
+       result arrives. DROP_COUNT and SEQUENCE_COUNT read 0 in transfers whose
+       address phase ends at the third or fourth ``hclk`` edge after
+       ``hresetn`` rises, and the latest snapshot from the fifth edge on,
+       while the main domain runs.
    * - clear
      - ``rst_n``
      - The counters are cleared by the reset. A request still high is served
@@ -703,7 +720,8 @@ The top keeps these rules at the partition's ports:
   order, with the same ``coef_index``. The next commit's first beat is sampled
   at the earliest on the edge after the one that writes the SRAMs.
 * A withdrawn commit stops after beat 3. The partition then writes nothing,
-  and the next commit's five beats replace the collected ones.
+  and the next commit's five beats replace the collected ones. Its first beat
+  may come in the cycle after beat 3.
 * ``rst_n`` is low for at least three cycles.
 
 While ``coef_write`` is 0 the partition ignores ``coef_word``, ``coef_index``

@@ -304,14 +304,18 @@ only while it still sees the request high, and it raises no acknowledge for a
 withdrawn commit. The tone therefore gets the whole set or keeps its old one,
 and a request raised after the reset cannot take a stale acknowledge.
 
-A commit takes about 20 ns to reach the main side (two clk synchronizer
-stages and the capture), about 14 clk cycles (120 ns) from the capture to the
-acknowledge, and about 25 ns for the acknowledge to clear COMMIT_PENDING, so
-about 165 ns. Staging writes are refused while COMMIT_PENDING is set, so the
-eleven bus writes of the next tone (at least 110 ns) follow it, and a tone
-takes about 280 ns. A new table for all 2,048 tones takes about 0.57 ms, or 27
-symbols of 20.8 us, and each tone switches at a symbol that firmware does not
-choose.
+COMMIT_PENDING is set at the ``hclk`` edge that ends the COMMIT's data
+phase. From there a commit takes one ``hclk`` cycle to raise the request, 17
+to 26 ns through the two clk synchronizer stages to the capture, 14 clk
+cycles (119 ns) from the capture to the acknowledge, and 20 to 30 ns for the
+acknowledge to clear COMMIT_PENDING. COMMIT_PENDING therefore falls 17 or 18
+``hclk`` cycles (170 or 180 ns) after the end of the COMMIT's data phase,
+never earlier. Staging writes are refused while COMMIT_PENDING is set, and a
+write whose address phase ends at the edge where it falls still sees it at
+1, so the eleven bus writes of the next tone end their COMMIT's data phase
+12 ``hclk`` cycles after the fall at the earliest. A tone takes at least
+290 ns, and a new table for all 2,048 tones about 0.60 ms, or 29 symbols of
+20.8 us. Each tone switches at a symbol that firmware does not choose.
 
 For a change of bit loading, firmware commits a raised B_k before the far-end
 receiver switches to the denser constellation, and a lowered B_k after it has
@@ -505,9 +509,11 @@ also sets the register, which then follows the main domain again from the
 third ``hclk`` edge after ``hresetn`` rises.
 
 Registers that hold data for a crossing (staging words, commit index, the
-snapshot and power result registers on both sides) have no reset. Only the
-request and acknowledge flops and the control state are reset, so a reset on
-one side cannot change data that the other side is capturing.
+snapshot and power result registers on both sides) have no reset, except the
+fabric copies of DROP_COUNT and SEQUENCE_COUNT, which ``hresetn`` clears.
+Only those copies, the request and acknowledge flops and the control state
+are reset, so a reset on one side cannot change data that the other side is
+capturing: the copies are read by the fabric side alone.
 
 ``rst_n`` alone
   clears the main domain: top and partition pipelines, distributor, merge, the
@@ -524,10 +530,11 @@ one side cannot change data that the other side is capturing.
 
 ``hresetn`` alone
   clears the fabric domain: the AHB slave, IRQ enable and status, the pending
-  flags, the result-valid flag, OVERRUN_COUNT and the fabric side of the three
-  handshakes. The main domain keeps precoding with the stored coefficients. A
-  commit in progress completes with its data or not at all, and COMMIT_PENDING
-  reads 0 afterwards.
+  flags, the result-valid flag, OVERRUN_COUNT, the fabric copies of
+  DROP_COUNT and SEQUENCE_COUNT and the fabric side of the three handshakes.
+  The main domain keeps precoding with the stored coefficients. A commit in
+  progress completes with its data or not at all, and COMMIT_PENDING reads 0
+  afterwards.
 
 Both together
   give the union of the two. A commit in progress completes with its data or
@@ -731,10 +738,11 @@ sign-off's parasitics.
 
 The crossings are the commit handshake (data held, request synchronized), the
 snapshot handshake from ``clk`` to ``hclk`` (power result, counters and the
-new-result flag), the clear handshake from ``hclk`` to ``clk``, static control
-bits through two-flop synchronizers (``synchronizer``), and the resets.
-Counters are kept on ``clk`` and reach ``hclk`` only as snapshots. Each
-crossing path is bounded to one clk period (8.51 ns) with
+new-result flag), the clear handshake from ``hclk`` to ``clk``, and the
+resets. The two-flop synchronizer (``synchronizer``) carries only the
+handshakes' requests and acknowledges. Counters are kept on ``clk`` and reach
+``hclk`` only as snapshots. Each crossing path is bounded to one period of
+the capturing clock (8.51 ns into ``clk``, 10 ns into ``hclk``) with
 ``set_max_delay -ignore_clock_latency``, so that data settles before its
 request has passed the two synchronizer stages, and gets
 ``set_false_path -hold``. No clock groups are used.
